@@ -1,0 +1,225 @@
+===============================
+Rajkot-LZMS interface
+===============================
+
+This document gives what is seen at the ports and registers of ``lzms_top``,
+fully enough to verify the block from. The function that turns bytes into
+sequences is in the specification (Rajkot-LZMS specification, Function).
+
+Ports
+=====
+
+========================= ===== ===== ===== ==============================================
+port                      dir   width edge  meaning
+========================= ===== ===== ===== ==============================================
+``clk``                   in    1     north core clock, 850 MHz
+``rst_n``                 in    1     north core reset, active low, asynchronous
+``apb_pclk``              in    1     north APB clock, 100 MHz, unrelated to ``clk``
+``apb_presetn``           in    1     north APB reset, active low, deasserted synchronously
+``apb_paddr``             in    12    north APB3 byte address
+``apb_psel``              in    1     north APB3
+``apb_penable``           in    1     north APB3
+``apb_pwrite``            in    1     north APB3
+``apb_pwdata``            in    32    north APB3
+``apb_prdata``            out   32    north APB3
+``apb_pready``            out   1     north APB3
+``apb_pslverr``           out   1     north APB3
+``scan_en``               in    1     north scan shift enable, also the clock gates' test enable
+``scan_mode``             in    1     north test mode, holds the core reset synchronizer inactive
+``scan_in``               in    8     north scan chain inputs
+``scan_out``              out   8     north scan chain outputs
+``raw_tvalid``            in    1     south raw byte stream
+``raw_tready``            out   1     south
+``raw_tdata``             in    128   south bytes, byte 0 in bits 7:0
+``raw_tkeep``             in    16    south byte enables
+``raw_tlast``             in    1     south last beat of a block
+``raw_tuser``             in    1     south on a block's first beat: the block starts a frame
+``raw_tdest``             in    2     south engine number
+``seq_tvalid``            out   1     south sequence stream
+``seq_tready``            in    1     south
+``seq_tdata``             out   128   south two sequences, the first in bits 63:0
+``seq_tkeep``             out   16    south ``16'h00ff`` for one sequence, ``16'hffff`` for two
+``seq_tlast``             out   1     south the beat holds a block's end record
+``seq_tid``               out   2     south engine number
+========================= ===== ===== ===== ==============================================
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which valid and
+ready are both 1, and a source must not withdraw or change a beat that it has
+offered until it moves. No port takes a transfer while the logic behind it is
+in reset: ``raw_tready`` and ``seq_tvalid`` are 0 while the core domain is in
+reset, and the APB side answers as in "Resets" below.
+
+Raw byte stream
+===============
+
+Each engine serves its own stream of frames and never sees another engine's
+bytes. A beat carries up to 16 bytes of the block of engine ``raw_tdest``.
+
+* A block is at least 1 and at most 131,072 bytes. Its beats carry the same
+  ``raw_tdest``, and its last beat has ``raw_tlast``.
+* Every beat but a block's last has ``raw_tkeep = 16'hffff``. The last beat has
+  ``n`` bytes (1 to 16) in its low byte lanes, ``raw_tkeep = (1 << n) - 1``.
+* ``raw_tuser`` on a block's first beat starts a new frame: that engine's
+  history is cleared and its repeat offsets become 1, 4 and 8. It is ignored on
+  other beats.
+* Beats of different engines may interleave in any order. Each engine's beats
+  keep their order.
+
+Rules for the source
+--------------------
+
+**Whole lines.** Every block of a frame but its last is a whole number of
+16-byte beats, so that stream and window positions stay equal. A block that ends
+on a partial beat and is followed by a block of the same frame (no
+``raw_tuser``) is a protocol error. It is counted in the engine's ERRORS
+register, and the engine restarts the frame's history at the next block: no
+block of the frame after the error reaches back across it. The output stays
+decodable.
+
+**Rotation.** ``raw_*`` has one ``raw_tready`` for all engines, and each engine
+has a 2 KB staging buffer. A full buffer holds up every engine. To reach
+3,187 MB/s the source must move to another engine at least every 2 KB (128
+beats). With whole 128 KB blocks sent one engine at a time, the block runs at
+about the rate of one engine.
+
+**ENGINE_CTRL changes.** The engine samples ENGINE_CTRL when it takes a block's
+first line from its staging buffer, which may be long after ``raw_*`` accepted
+the beat. Software must change ENGINE_CTRL only while the STATUS busy bits of
+every engine that the change concerns are 0, that is after every end record of
+every block accepted for that engine has left ``seq_*``.
+
+Sequence stream
+===============
+
+Each sequence is a 64-bit word (Rajkot-LZMS specification, Sequence word). The
+sequences of a block leave in order, two to a beat, with the first in bits 63:0.
+The block's last beat holds one or two sequences and ends with the block's end
+record; it has ``seq_tlast``. A beat holds sequences of one block of one engine,
+named by ``seq_tid``. The packing depends only on the block's sequence count,
+never on timing. Beats of different engines interleave, and the order between
+engines is free. Each engine's beats keep their order.
+
+Repeat offsets
+--------------
+
+Each sequence's ``OV`` is correct for a decoder that has seen every earlier
+sequence of the frame in a compressed block. Each sequence also carries its
+plain offset ``OFF``. When the entropy-coding block sends a block as Raw or RLE,
+a decoder's repeat offsets do not change across that block, and the ``OV`` of
+later blocks of the frame may be wrong for it. From then to the frame's end the
+entropy-coding block must code each sequence's offset value again from ``OFF``
+and ``LL`` with its own repeat offsets, which follow the Zstandard rules and
+change only on sequences of compressed blocks (Rajkot-LZMS specification,
+Offset value and score, and Sequences).
+
+Engine boundary
+===============
+
+The engine's ports (``lzms_engine``) are internal to the block. They are listed
+for integration and for the hardened engine's own checks.
+
+================ ===== ===== =============================================
+port             dir   width meaning
+================ ===== ===== =============================================
+``clk``          in    1     core clock
+``srst_n``       in    1     synchronous reset from the top, active low
+``in_valid``     in    1     line transfer
+``in_ready``     out   1     room for lines
+``in_data``      in    128   line bytes, byte 0 in bits 7:0
+``in_bytes``     in    5     valid bytes of the line, 1 to 16
+``in_first``     in    1     first line of a block
+``in_frame``     in    1     the block starts a frame (with ``in_first``)
+``in_last``      in    1     last line of a block
+``out_valid``    out   1     sequence transfer
+``out_ready``    in    1     room for sequences
+``out_data``     out   64    one sequence
+``out_last``     out   1     the sequence is the block's end record
+``ctrl_word``    in    32    ENGINE_CTRL, full word, reserved bits included
+``stat_busy``    out   1     a block is in the engine
+``scan_en``      in    1     shift enable and clock-gate test enable
+``scan_in``      in    4     scan chain inputs
+``scan_out``     out   4     scan chain outputs
+================ ===== ===== =============================================
+
+Both handshakes (``in_*`` and ``out_*``) are registered on both sides, so they
+follow one rule in place of the usual valid-and-ready:
+
+* every cycle with valid set is one transfer;
+* the sender may set valid in cycle ``t`` only if ready was 1 in cycle ``t - 2``
+  (the sender registers ready once and decides its next valid from that copy);
+* so after ready falls, up to two more transfers arrive, and the receiver keeps
+  room for them: ready is 1 in cycle ``t`` only if the receiver can take a
+  transfer in each of cycles ``t + 1`` and ``t + 2`` on top of everything before.
+
+The engine's input queue and the top's per-engine sequence queues are sized
+for this.
+
+Registers
+=========
+
+The registers are in the ``clk`` domain and reached through the APB3 slave.
+``apb_paddr[1:0]`` is ignored. Every access ends with ``apb_pready`` after a few
+wait states (the handshake crosses into ``clk`` and back).
+
+========= ================== ===== =========== ===========================================
+address   name               type  reset       content
+========= ================== ===== =========== ===========================================
+0x000     ID                 RO    0x4c5a4d53  block identity ("LZMS")
+0x004     ENGINE_CTRL        RW    0x00000001  bit 0 enable, bit 1 history limited to the
+                                               block, bits 31:2 reserved, stored and passed
+                                               to every engine
+0x008     STATUS             RO    0x00000000  bits 3:0: engine ``e`` busy
+0x010+16e ENGINE_e_BYTES     RO    0           bytes accepted on ``raw_*`` for engine ``e``,
+                                               wraps at 2^32
+0x014+16e ENGINE_e_SEQUENCES RO    0           sequences sent on ``seq_*`` for engine ``e``,
+                                               end records included, wraps at 2^32
+0x018+16e ENGINE_e_BLOCKS    RO    0           end records sent for engine ``e``, wraps
+0x01c+16e ENGINE_e_ERRORS    RO    0           partial-line protocol errors of engine ``e``,
+                                               saturates at 0xffffffff
+========= ================== ===== =========== ===========================================
+
+``e`` runs from 0 to 3, so the engine registers end at 0x04c.
+
+* ENGINE_CTRL bit 0 set lets the engine search. With bit 0 clear at a block's
+  start, the block is still written to the window and the hash table, but has
+  no match: it leaves as its end record alone (``LL = N``). Bit 1 set at a
+  block's start limits that block's matches to the block itself.
+* STATUS bit ``e`` is 1 while engine ``e`` has any accepted byte whose end
+  record has not left ``seq_*``: in its staging buffer, in the engine, or in the
+  sequence collector.
+* A read of an address that holds no register returns 0 with
+  ``apb_pslverr = 1``. A write to it, or to a read-only register, is ignored
+  with ``apb_pslverr = 1``.
+* A counter read while it changes returns the value before or after the change;
+  which one is free.
+* A write to ENGINE_CTRL takes effect for blocks whose first line is taken
+  after the write's acknowledge. A block whose first line is taken in the same
+  cycle sees the old or the new value; software avoids this by the rule above.
+
+Resets
+======
+
+``rst_n`` resets the core domain alone: the engines (history, hash table,
+repeat offsets, positions), the staging buffers and sequence queues with
+everything in them, the counters and ENGINE_CTRL. ``rst_n`` is asserted for at
+least 4 ``clk`` cycles with the clock running. The core leaves reset about 4
+cycles after ``rst_n`` rises. ``raw_tready`` is 0 until then, and a beat
+offered in the first cycle after ``rst_n`` rises waits and is then taken. Each
+engine clears its hash table in 128 cycles before taking a line, so the first
+beats wait in staging meanwhile. Bytes of blocks cut by the reset are lost,
+and the source starts each engine again with a new frame (``raw_tuser``). The
+first block of each engine after reset is treated as a frame start anyway.
+Sequences of cut blocks that left before the reset are a prefix of what the
+blocks would have given.
+
+``apb_presetn`` resets the APB side alone. The registers keep their values and
+both streams go on. An access that the reset cuts may or may not take effect.
+An access that starts in the first ``apb_pclk`` cycle after ``apb_presetn``
+rises is served normally.
+
+An APB access while the core domain is in reset ends with ``apb_pslverr = 1``
+and ``apb_prdata = 0`` and has no effect. An access that a core reset
+overlaps ends in one of two ways, and which one is free: it ends with
+``apb_pslverr = 1`` and no effect, or it is carried out once after the core
+leaves reset (a read then returns the reset value of its register). It never
+returns data of a half-done access.

@@ -1,0 +1,350 @@
+==========================
+Rajkot-LZMS specification
+==========================
+
+Rajkot-LZMS finds LZ77 matches for a Zstandard compressor. It takes raw bytes
+from the entropy-coding block, searches each byte position for the best earlier
+match in an 8 KB window, and returns Zstandard sequences to the same block. One
+block holds four independent engines (``u_engine0`` to ``u_engine3``, one
+hardened partition ``lzms_engine`` placed four times) under the top level
+``lzms_top``, which holds input staging, the sequence collector and the APB
+registers. The core clock is 850 MHz in ASAP7.
+
+This document is the design's specification. It refines the architecture plan
+(Rajkot-LZMS architecture) and keeps its names. What is seen at the ports and
+registers, and the rules that a source must keep, are in the interface
+specification (Rajkot-LZMS interface). The entropy-coding block's pin order is
+in the pin order document, and the plan's review in the design review table.
+
+Throughput
+==========
+
+An engine searches one position per cycle. Each 16-byte line is written into
+the window once, and that write takes one issue slot, so an engine needs 17
+cycles for 16 bytes of incompressible input. Four engines then take
+
+   4 x 850 MHz x 16/17 = 3,200 MB/s,
+
+which is above the 3,187 MB/s (4 x 850 MHz x 15/16) that the requirements ask
+for. The margin is 0.4%, so an engine must not drain its pipeline between
+blocks: the next block's first line may enter while the previous block is still
+being searched, and the per-block overhead is at most 16 cycles.
+
+Function
+========
+
+The function of an engine is fixed by this section alone. Back-pressure,
+staging and window-write timing change when a sequence leaves, never which
+sequences leave. The reference model (``model/lzms_model.py``) implements this
+section and nothing else.
+
+Positions
+---------
+
+Every byte that an engine takes has a 16-bit position. After reset the first
+byte has position 0. Each block starts at the next multiple of 16 after the
+previous block's last byte, so every line of the window holds bytes of one
+block. Position arithmetic is modulo 65,536. Byte ``p`` of the stream sits in
+window line ``p[12:4]`` at byte ``p[3:0]``.
+
+A block has ``N`` bytes at positions ``B`` to ``E = B + N - 1`` (1 <= N <=
+131,072). A position ``p`` is *searchable* when ``p <= E - 3``, that is when
+the block holds its four bytes. The last three positions of a block, and every
+position of a block with fewer than four bytes, are neither inserted nor
+searched.
+
+History start
+-------------
+
+Each block has a history start ``S``, and no match reaches before it.
+
+* A block whose first line has ``in_frame`` set starts a frame: ``S = B`` and
+  the repeat offsets become 1, 4 and 8. The first block after reset is treated
+  as a frame start whatever its flag.
+* A block of the same frame keeps the frame's start, unless ENGINE_CTRL bit 1
+  is set when the block starts, in which case ``S = B`` for that block alone.
+* A block that follows a block of the same frame that ended on a partial line
+  (``N`` not a multiple of 16) is a protocol error. The engine restarts the
+  frame's history at this block: the frame start becomes ``B`` for this block
+  and every later block of the frame. The repeat offsets are kept. The top
+  counts the error in the engine's ERRORS register.
+
+The *history length* at position ``p`` is ``H(p) = min(8064, p - S)``, counted
+in bytes, not as a 16-bit difference. The hardware keeps it as a count that
+saturates at 8,064, so a frame of any length is limited only by the window.
+
+Largest offset
+--------------
+
+The window is a ring of 512 lines. The engine writes a line only when it lies
+at most 7 lines after the line of the oldest position that it still needs (the
+selector's commit point, the confirmed end of a match being extended, or the
+hash unit's insert point, whichever is oldest). A searched position is never
+older than that point, so the ring always holds the 504 lines before it, and
+the largest offset is
+
+   D_max = (512 - 8) x 16 = 8,064 bytes.
+
+A candidate at distance 8,064 is found, one at 8,065 is not.
+
+Hash table
+----------
+
+The hash of position ``p`` is taken over its four bytes ``b0`` to ``b3``
+(``b0`` at ``p``), each zero-extended to 10 bits::
+
+   h(p) = b0 ^ rotl10(b1, 3) ^ rotl10(b2, 6) ^ rotl10(b3, 9)
+
+where ``rotl10(x, n)`` rotates a 10-bit value left by ``n``. The table has 1,024
+buckets of two ways, each a 16-bit position. After reset every way holds 0.
+Searchable positions are inserted in order. Inserting ``p`` reads the bucket
+``(w0, w1)`` of ``h(p)``, which gives ``p``'s two hash candidates, and then
+writes ``(p, w0)``. Way 0 is always the most recent.
+
+Candidates
+----------
+
+Each searchable position ``p`` has four candidates, in this priority order:
+
+==== ============ =========================
+port candidate    distance ``d``
+==== ============ =========================
+2    repeat 0     ``rep0``
+3    repeat 1     ``rep1``
+0    hash way 0   ``(p - w0) mod 65536``
+1    hash way 1   ``(p - w1) mod 65536``
+==== ============ =========================
+
+A candidate's *length* ``L`` is the number of equal leading bytes of the byte
+strings at ``p - d`` and ``p``, up to ``min(COMPARE_BYTES, E - p + 1)``. The
+bytes at ``p - d + k`` for ``k >= d`` are the match's own bytes, as a Zstandard
+decoder copies them. A candidate is *valid* when ``1 <= d <= H(p)``, ``L >=
+4``, and ENGINE_CTRL bit 0 was set at the block's start. An invalid candidate
+has no score.
+
+Offset value and score
+----------------------
+
+The literal length of position ``p`` is ``LL = p - lit`` where ``lit`` is the
+first position after the last accepted match of the block, or ``B``. A
+candidate's Zstandard offset value ``OV`` follows the repeat-code rules:
+
+* with ``LL > 0``: ``d = rep0`` gives 1, else ``d = rep1`` gives 2, else
+  ``d = rep2`` gives 3;
+* with ``LL = 0``: ``d = rep1`` gives 1, else ``d = rep2`` gives 2, else
+  ``d = rep0 - 1`` gives 3;
+* otherwise ``OV = d + 3``.
+
+Its score is ``4 x L - bitlen(OV)``, where ``bitlen(v)`` is the number of
+significant bits of ``v``. A repeat code costs one or two bits and a plain
+offset up to 14, which is how repeat offsets are favoured. The best candidate
+of a position has the highest score. A tie goes to the candidate first in the
+priority order above. A position without a valid candidate has no score.
+
+Lazy selection
+--------------
+
+The selector visits the searchable positions of a block in order, starting at
+``B``. At position ``p`` it has the best scores ``s0``, ``s1`` and ``s2`` of
+``p``, ``p + 1`` and ``p + 2`` (a position that is not searchable has no
+score). It accepts ``p`` when ``s0`` exists and
+
+* not ``s1 - s0 >= M1`` (``s1`` existing), and
+* not ``s2 - s0 >= M2`` (``s2`` existing).
+
+Otherwise it *defers*: ``p`` becomes a literal and the selector visits
+``p + 1``. The base revision has ``M1 = M2 = 1`` (any gain defers). The
+``margin`` revision sets ``M1 = 4`` and ``M2 = 7``.
+
+Match length and extension
+--------------------------
+
+An accepted candidate whose length equals ``COMPARE_BYTES`` while ``p +
+COMPARE_BYTES <= E`` is extended. Its final length is the number of equal
+leading bytes at ``p - d`` and ``p`` up to ``E - p + 1``. Otherwise the final
+length is ``L``.
+
+Sequences
+---------
+
+An accept at ``p`` with distance ``d`` and final length ``L`` emits the sequence
+(``LL = p - lit``, ``ML = L``, ``OV``, ``OFF = d``), updates the repeat offsets,
+sets ``lit = p + L`` and visits ``p + L`` next. The repeat offsets follow
+Zstandard:
+
+* ``OV > 3``: ``(rep0, rep1, rep2) <- (d, rep0, rep1)``;
+* ``d = rep0`` coded with ``LL > 0``: unchanged;
+* ``d = rep1`` (repeat code 2 with ``LL > 0``, or 1 with ``LL = 0``):
+  ``(rep1, rep0, rep2)``;
+* otherwise (``d = rep2``, or ``rep0 - 1`` with ``LL = 0``):
+  ``(d, rep0, rep1)``.
+
+When no searchable position is left, the block's end record (``LL = E + 1 -
+lit``, ``ML = 0``, ``OV = 0``, ``OFF = 0``) closes it. Every block has exactly
+one end record, a block with no match too.
+
+Sequence word
+-------------
+
+======== ======= =========================================
+bits     field   meaning
+======== ======= =========================================
+17:0     LL      literal length
+35:18    ML      match length (0 in the end record)
+49:36    OV      Zstandard offset value (0 in the end record)
+62:50    OFF     plain offset in bytes (0 in the end record)
+63       END     1 in the end record
+======== ======= =========================================
+
+Engine pipeline
+===============
+
+The engine has a hash front end and a search pipeline, joined by a replay
+buffer. The sections below give the structure that the floorplan and the
+timing rely on. Stage counts are the RTL's, and the numbers that verification
+needs are marked as rules.
+
+Line input and line store
+-------------------------
+
+Lines enter through a four-entry input queue. Each line then goes into the line
+store, a ring of eight 128-bit lines in flip-flops, and into the window in the
+same cycle. The line store serves the hash unit (the four bytes of each
+position) and the comparators (the sixteen bytes at the current position, by a
+fifth rotator). A slot is freed once the oldest needed position has passed its
+line, which is the write-ahead rule above.
+
+Rule W1: position ``p`` is issued only after every line up to the one holding
+byte ``min(p + 15, E)`` has been written. Every byte that a comparison reads is
+then the stream's own.
+
+Hash unit
+---------
+
+The table is four ``fakeregfile_128x64`` (1R1W, bit mask). Bucket ``h`` lies in
+macro ``h[9:8]``, word ``h[7:1]``, half ``h[0]`` (way 0 in the half's low 16
+bits). A bucket is read and written with the mask, so a write touches one
+bucket. Between the read of a bucket and the landing of its write, a later
+position that hits the same bucket takes the pending value by a bypass, so the
+table behaves as if each insert completed before the next. After ``srst_n`` the
+unit writes zeros to all 512 words (128 cycles, the four macros in parallel)
+and takes no line before that is done. The front end inserts one position per
+cycle and runs ahead of the search by up to the replay depth.
+
+Replay buffer
+-------------
+
+The replay buffer holds 32 positions, each with its two hash candidates and its
+history length. An entry is written when the position is inserted and freed
+when the selector's commit point passes it. The front end therefore leads the
+search by up to 32 positions, which is at least the 16 that the restart bound
+needs.
+
+Window and read ports
+---------------------
+
+The window is four copies of two ``fakeram_256x128``, even lines in bank 0 and
+odd lines in bank 1, word ``line[8:1]``. A line write goes to all four copies
+at once and takes one issue slot. Each copy is one read port: hash way 0, hash
+way 1, repeat 0 and repeat 1. A port reads the lines of byte ``c = p - d`` and
+the next one (one from each bank, 256 bits) and its byte rotator takes
+``COMPARE_BYTES`` bytes starting at ``c[3:0]``.
+
+Comparators, scorer and selector
+--------------------------------
+
+Each rotated candidate is compared byte by byte with the current bytes, and
+the count of equal leading bytes is limited to the block's end. Validity is
+checked against ``H(p)``, and an invalid candidate's length and score are set
+to zero before the best is chosen, so unwritten or stale window data never
+reaches a decision. The scorer forms the four scores and the best of the
+position. The selector holds the best of ``p``, ``p + 1`` and ``p + 2``.
+
+Rule S1: the accept or defer decision and the repeat-offset update complete in
+one cycle, in the same register stage.
+
+Restart
+-------
+
+After an accept at ``p`` with final length ``L``, the positions inside the match
+are inserted but not searched. Positions at or after ``p + L`` that were issued
+with the old repeat offsets are squashed, and the issue pointer moves to ``p +
+L``, whose replay entry still holds its hash candidates.
+
+Rule R1: the search at ``p + L`` is issued at most 8 cycles after the accept,
+or after ``p + L``'s hash lookup if that comes later. For a match of up to
+``COMPARE_BYTES`` the lookup is already done, because the front end leads by up
+to 32 positions. A longer match is bound by insertion at one position a cycle,
+which is the rate that the requirements state. An assertion in the engine
+checks the rule on every accept.
+
+Sequence emitter
+----------------
+
+A match whose length reaches ``COMPARE_BYTES`` is extended by the emitter with
+the repeat 0 and repeat 1 ports, which are idle while the search waits: one
+reads the candidate's lines and the other the current lines. Each step compares
+16 bytes and advances as lines are written, and the extension stops at a
+mismatch or at the block's last byte. Its confirmed end is the commit point
+while it runs, which releases replay entries and lets writes go on, so a long
+match cannot lock the window. A line write has priority over an extension read.
+
+The emitter counts literals, forms the sequence and queues it in an eight-entry
+sequence queue. Issue stops while the queue cannot take every sequence that the
+positions in flight might produce plus the block's end record, so the queue
+never overflows and the pipeline never stalls as a whole.
+
+Engine boundary
+===============
+
+Every engine port is registered inside the engine, and the top registers its
+side, so every boundary path runs flop to flop. Both line and sequence
+handshakes follow one rule (interface specification, engine boundary): a valid
+cycle is one transfer, and a sender may drive valid in cycle ``t`` only if
+ready was 1 in cycle ``t - 2``. A receiver therefore keeps room for two
+transfers beyond the cycle in which it lowers ready.
+
+Clocks, resets and test
+=======================
+
+========== ================= ==============================================
+clock      period            domain
+========== ================= ==============================================
+clk        1.176 ns (func)   engines, staging, collector, registers
+           10 ns (shift)
+apb_pclk   10 ns             APB3 slave and its half of the crossing
+========== ================= ==============================================
+
+The two clocks are unrelated. The only crossing is the APB request and
+acknowledge (four-phase, each through a two-stage ``lzms_sync``) with the held
+address, write data and read data, plus the core reset state that the APB side
+reads to end an access early. ``rst_n`` is sampled by a two-stage synchronizer
+in ``clk`` (held inactive by ``scan_mode``) and pipelined to each engine as
+``srst_n``. Every core register has a synchronous reset, because ASAP7's scan
+flops have none. ``apb_presetn`` is deasserted synchronously to ``apb_pclk`` by
+the system and is used as a synchronous reset.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``lzms_clock_gate``, with
+``scan_en`` on the test enable. Full scan covers both domains, each in chains
+of its own: four chains in each engine, joined at the top with the top's own
+into eight chains. No chain ends on a synchronizer's first stage.
+
+Memories
+========
+
+=================== ========================== ====== ===== ======
+use                 macro                      engine top   total
+=================== ========================== ====== ===== ======
+window              ``fakeram_256x128``        8            32
+hash table          ``fakeregfile_128x64``     4            16
+staging             ``fakeram_256x64``                4     4
+sequences           ``fakeram_256x64``                2     2
+=================== ========================== ====== ===== ======
+
+Each sits behind a wrapper (``lzms_window_ram``, ``lzms_hash_ram``,
+``lzms_buffer_ram``). The kit's RAM models OR new data into the old word and
+drive X on idle cycles, and its register-file model has the wrong ports, so
+the project has its own models (``sim/macros``): a write overwrites the word,
+a read returns the old word one cycle later, and the output holds while the
+macro is idle. The register file's read of a word being written in the same
+cycle returns the old word.
