@@ -67,7 +67,8 @@ Each block has a history start ``S``, and no match reaches before it.
   (``N`` not a multiple of 16) is a protocol error. The engine restarts the
   frame's history at this block: the frame start becomes ``B`` for this block
   and every later block of the frame. The repeat offsets are kept. The top
-  counts the error in the engine's ERRORS register.
+  counts the error in the engine's ERRORS register. The error is taken
+  whatever ENGINE_CTRL holds for either block.
 
 The *history length* at position ``p`` is ``H(p) = min(8064, p - S)``, counted
 in bytes, not as a 16-bit difference. The hardware keeps it as a count that
@@ -153,7 +154,9 @@ score). It accepts ``p`` when ``s0`` exists and
 * not ``s2 - s0 >= M2`` (``s2`` existing).
 
 Otherwise it *defers*: ``p`` becomes a literal and the selector visits
-``p + 1``. The base revision has ``M1 = M2 = 1`` (any gain defers). The
+``p + 1``. The scores of ``p + 1`` and ``p + 2`` are taken with the repeat
+offsets and literal start in force at ``p``, which is how the pipeline issues
+them ahead of the decision (so their ``LL`` is never 0). The base revision has ``M1 = M2 = 1`` (any gain defers). The
 ``margin`` revision sets ``M1 = 4`` and ``M2 = 7``.
 
 Match length and extension
@@ -182,6 +185,10 @@ Zstandard:
 When no searchable position is left, the block's end record (``LL = E + 1 -
 lit``, ``ML = 0``, ``OV = 0``, ``OFF = 0``) closes it. Every block has exactly
 one end record, a block with no match too.
+
+The output depends on ``COMPARE_BYTES``, which caps the scores and decides
+which matches are extended. The test cases are generated for the built value
+(16), and a build with another value needs them generated again.
 
 Sequence word
 -------------

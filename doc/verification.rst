@@ -28,7 +28,7 @@ kind name         fields
 ==== ============ ==========================================================
 0    beat         147:146 ``tdest``, 145 ``tuser``, 144 ``tlast``,
                   143:128 ``tkeep``, 127:0 ``tdata``
-1    APB write    43:32 address, 31:0 data
+1    APB write    43:32 address, 31:0 data, 48 expected ``apb_pslverr``
 2    wait idle    wait until every sequence expected so far has arrived and
                   every STATUS busy bit is 0
 3    APB read     43:32 address, 31:0 expected data, 48 expected

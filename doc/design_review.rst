@@ -1,0 +1,74 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before design work by three reviewers who
+had only the requirements and the plan, each looking for one kind of fault:
+ordinary operation, limits and mode changes, and the budgets. A second review
+read the plan and the requirements again and added the cases R1 to R5. Each
+finding below held for the plan as written. The specification carries the
+fixes, and the last column names the test or run that shows each one.
+
+============ ============================================== ======== ============================================ ====================================
+id           failing case                                   severity fix, or reason for none                      covered by
+============ ============================================== ======== ============================================ ====================================
+DR1          A zero run of 4,096 bytes at position 1,001    high     Write-ahead and replay release count from    bench run ``longruns``, against the
+             locks up: the extension needs a line that is            the oldest position still needed, which      model, with back-pressure
+             written only once the search moves on, and              during an extension is its confirmed end
+             the search waits for the extension.                     (specification, Largest offset).
+DR2          Block ends: the last three positions need the  high     Lengths and extensions stop at the block's   bench run ``blocks`` (1, 3, 4, 5,
+             next block's bytes, a match near the end reads          last byte, the last three positions are      16, 17 bytes, a random block, a
+             into the next block, and a block with no match          neither inserted nor searched, and every     pattern across a boundary), every
+             has no sequence to carry ``seq_tlast``.                 block closes with an end record.             run ends each block with ``seq_tlast``
+DR3          The write-ahead counted from the search        high     Count from the commit point; the largest     bench run ``offsets`` (8,064 and
+             pointer, which moves back at a restart, so a            offset is 8,064 (specification, Largest      8,065 next to restarts)
+             write could overwrite a candidate at the                offset).
+             largest offset.
+DR4          The kit's RAM models OR writes into the old    high     The project's own models of the three        every run passes over 8 KB through
+             word and drive X when idle.                             macros, named in the sign-off                each engine; four-state reset check
+                                                                     configurations.                              (first full pass)
+DR5          The engine core has no room for taps, hold     high     ``COMPARE_BYTES`` is chosen first and the    utilization by the floorplan check
+             buffers and growth: 46.9% to 49.5% at the               outline is set at RTL freeze from the        at placement and on the routed
+             plan's outline.                                         routed cell area.                            engine
+DR6          One ``raw_tready`` for four engines: whole     medium   The interface asks the source to move to     ``workload`` (3,187 MB/s goal) and
+             128 KB blocks per engine give 0.81 GB/s.                another engine at least every 2 KB.          ``bursts`` (lower figure recorded)
+DR7          Repeat offsets go out of step when a block     medium   Each sequence carries its plain offset and   model test of a frame with a raw
+             is sent Raw or RLE.                                     the interface gives the re-coding rule.      block; the bench checks OFF of
+                                                                                                                  every sequence
+DR8          A block ending on a partial line followed by   medium   Every block but a frame's last is whole      bench run ``blocks``, with the
+             a block of the same frame gives wrong offsets.          lines; a violation is counted and history    ERRORS register read
+                                                                     restarts (see R1).
+DR9          The 8-cycle restart cannot hold from the       medium   The front end leads by up to 32 positions;   assertion in the engine on every
+             accept for long matches, since insertion runs           the bound counts from the accept or from     accept, active in every run
+             one position a cycle.                                   ``p + L``'s hash lookup, whichever is later.
+DR10         Frame and block limits compared 16-bit         medium   Saturating counts of bytes since the         bench run ``bigframe``
+             distances with start positions, rejecting               history start.
+             true candidates 64 KB into a frame.
+DR11         The restart loop could not stay in the band,   low      Macros flipped so ``addr_in`` and ``clk``    placed-timing record of the loop's
+             since ``rd_out`` and ``addr_in`` lie 80 um              face the band; rotator and comparator at     paths
+             apart on each SRAM.                                     the ``rd_out`` end.
+DR12         The engine's IR analysis fed at every M6 pin   medium   The engine is fed only where the top's M7    IR runs at both levels (first full
+             misses the drop along M6 between M7 straps.             straps cross its M6 straps.                  pass)
+DR13         The limits set ``cells`` at twice the          medium   Not adopted: the sizes are estimates, the    cell counts against 26,000 and
+             estimate, so the size check passes three                locked figure is a ceiling against runaway   12,000 in the run table
+             times the estimate.                                     synthesis.
+R1           Recovery from a partial line protected only    high     After the error the frame's history          model test of blocks A to D; bench
+             the next block: a later block of the frame              restarts at the next block for every later   run ``blocks``
+             could match across the gap with a wrong                 block of the frame.
+             offset.
+R2           No rule made a search wait for the window      high     Rule W1: ``p`` issues only after the lines   bench runs with repeat offset 1 at
+             lines that overlap its own bytes, so a match            up to ``min(p + 15, E)`` are written.        a frame start (``blocks``), against
+             at distance 1 could read an old line.                                                                the model
+R3           A block staged behind back-pressure could run  medium   The sampling point is the engine taking the  bench run ``control`` (STATUS busy
+             with a later ENGINE_CTRL value.                         block's first line; software changes         while staged, bit 1 per block)
+                                                                     ENGINE_CTRL only while STATUS shows the
+                                                                     engines idle, and busy covers staged and
+                                                                     queued data.
+R4           The top's IR analysis had no load for the      medium   Each engine's power from its own run is      top IR run (first full pass)
+             engines (208 mW of macros alone).                       added at the top, drawn through its M6
+                                                                     straps.
+R5           Valid and ready registered on both sides       medium   One rule for both engine handshakes: a       every bench run with back-pressure;
+             duplicate or lose transfers.                            valid cycle is one transfer, valid only if   queue overflow assertions in the RTL
+                                                                     ready was 1 two cycles earlier, and the
+                                                                     receiver keeps room for two in flight.
+============ ============================================== ======== ============================================ ====================================
