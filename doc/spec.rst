@@ -241,8 +241,10 @@ cycle and runs ahead of the search by up to the replay depth.
 Replay buffer
 -------------
 
-The replay buffer holds 32 positions, each with its two hash candidates and its
-history length. An entry is written when the position is inserted and freed
+The replay buffer holds 32 positions, each with its two hash candidates, the
+bytes left to the block's end (capped at 20) and a flag that the history has
+reached 8,064. The history length is rebuilt at issue from the block's entry in
+an eight-entry block queue. An entry is written when the position is inserted and freed
 when the selector's commit point passes it. The front end therefore leads the
 search by up to 32 positions, which is at least the 16 that the restart bound
 needs.
@@ -294,7 +296,10 @@ reads the candidate's lines and the other the current lines. Each step compares
 16 bytes and advances as lines are written, and the extension stops at a
 mismatch or at the block's last byte. Its confirmed end is the commit point
 while it runs, which releases replay entries and lets writes go on, so a long
-match cannot lock the window. A line write has priority over an extension read.
+match cannot lock the window. An extension step, and the first issue after a
+restart, take the window slot ahead of a line write. That keeps Rule R1 after
+an extension (at most 5 cycles at ``COMPARE_BYTES`` = 16), and the write still
+gets every other slot, since neither can repeat without it.
 
 The emitter counts literals, forms the sequence and queues it in an eight-entry
 sequence queue. Issue stops while the queue cannot take every sequence that the
@@ -335,6 +340,17 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``lzms_clock_gate``, with
 ``scan_en`` on the test enable. Full scan covers both domains, each in chains
 of its own: four chains in each engine, joined at the top with the top's own
 into eight chains. No chain ends on a synchronizer's first stage.
+
+Size
+====
+
+The first synthesis of the engine at ``COMPARE_BYTES`` = 16 gave 19,755 cells
+and 5,215 registers (engine RTL synthesis of 2026-12-20, slow corner, before
+scan). The plan's estimate of 26,000 cells and 3,600 flip-flops is corrected to
+these figures: the replay buffer (1,216 registers), the line store (1,024) and
+the queues hold more state than the plan counted, and the rotators and
+comparators less logic. ``COMPARE_BYTES`` stays at its largest value, 16, which
+is nearest the estimate, and no logic is added to reach a size.
 
 Memories
 ========
