@@ -1,10 +1,8 @@
 {
   "top": "lzms_engine",
   "files": [
-    "rtl/common/lzms_buffer_ram.sv",
     "rtl/common/lzms_clock_gate.sv",
     "rtl/common/lzms_hash_ram.sv",
-    "rtl/common/lzms_sync.sv",
     "rtl/common/lzms_window_ram.sv",
     "rtl/engine/lzms_block_queue.sv",
     "rtl/engine/lzms_byte_rotator.sv",
@@ -38,6 +36,8 @@
   "bench": {
     "top": "lzms_tb",
     "files": [
+      "rtl/common/lzms_buffer_ram.sv",
+      "rtl/common/lzms_sync.sv",
       "rtl/top/lzms_apb_slave.sv",
       "rtl/top/lzms_collector.sv",
       "rtl/top/lzms_gated_register.sv",
