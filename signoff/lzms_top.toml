@@ -33,7 +33,7 @@ name = "fakeregfile_128x64"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
