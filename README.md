@@ -1,0 +1,68 @@
+# Rajkot-LZMS
+
+Rajkot-LZMS is the lazy-two Zstandard match selector of a storage compression
+accelerator. It takes raw bytes from the entropy-coding block on a 128-bit
+AXI4-Stream, searches every byte position for the best earlier match in an
+8 KB window, and returns Zstandard sequences on a second stream. Four
+independent search engines (one hardened partition, `lzms_engine`, placed four
+times) sit under the top level `lzms_top`, which holds input staging, the
+sequence collector and the APB3 registers. It is built in ASAP7 at 850 MHz
+with 54 SRAM macros.
+
+![lzms_top placed](runs/lzms_top_placed.png)
+
+The design is **not signed off**: it has reached detailed placement at both
+levels (run P1). Routing, the clock trees and the full sign-off run come next.
+
+## Targets and measured results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | bench, `3bbbcd1` |
+| throughput, whole blocks one engine at a time | recorded only | 1,098 MB/s (bench, bursts run) | bench, `3bbbcd1` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns, setup slack at least 0 | engine +1.3 ps, top +0.8 ps, placed, ideal clocks | P1, `7b334bc` |
+| APB clock | 10 ns | constrained, not yet timed after placement | |
+| hold at FF | slack at least 0 | not yet run | |
+| SLVT share of cells | at most 35% | engine 2.4%, top 6.0% (placed) | P1, `7b334bc` |
+| engine outline | 1:1.4, 46% utilization | 164.16 x 229.82 um, 44.1% placed | P1, `7b334bc` |
+| top outline | 2:1, channels at most 10 um | 698.81 x 349.41 um | P1, `7b334bc` |
+| engine cells (estimate 26,000) | ceiling 52,000 | 19,755 synthesized | P1, `7b334bc` |
+| top's own cells (estimate 12,000) | ceiling 24,000 | 11,899 synthesized | P1, `7b334bc` |
+| static IR drop per rail | 0.6% engine, 1.4% top | not yet run | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, pin order, verification plan, design review |
+| `rtl/` | SystemVerilog: `common/` wrappers, `engine/`, `top/` |
+| `sim/` | the project's models of the three SRAM macros and the clock gate |
+| `model/` | the reference model and the generator of the bench's cases |
+| `tb/`, `tests/` | the top-level testbench, its cases, the model's tests, own checks' tests |
+| `constraints/` | SDC of each level, both modes |
+| `flow/` | the layout scripts, one per stage, and their settings |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `runs/` | the run table and the record of each run that decided something |
+
+## Building and testing
+
+The tools that the project needs are the four named in `tools/README.rst`,
+OpenROAD, Verilator, Python 3.11 with pytest, and the sign-off command
+`signoff`, which is the project's sign-off. Only its verdict SIGNOFF PASS
+counts as signed off.
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the model's tests, `signoff run --only lock,design,bench` on both
+levels, coverage and mutants, synthesis, floorplan, scan insertion and placement
+of the engine with the floorplan check (and that check on a bad input),
+equivalence of the synthesized netlists with the RTL at both levels, and
+`signoff run --early` on the placed engine and on the top's netlist.
+
+Other targets: `make cases` (regenerate the bench's cases from the model),
+`make engine-place`, `make top-place`, `make engine-pictures top-pictures`.
+The build folder is `build/`.
