@@ -62,7 +62,8 @@
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=bursts",
-      "+test=stalls +seed=9"
+      "+test=stalls +seed=9",
+      "+test=blocks +seed=12 +rotate=2"
     ],
     "instance": "dut.u_engine0"
   },

@@ -125,6 +125,7 @@ module lzms_tb;
   bit     long_stalls = 1'b0;
   bit     idle_noise = 1'b0;
   bit     status_watch = 1'b0;
+  int     rotation = 0;
   longint max_cycles = 0;
 
   // Random streams
@@ -178,7 +179,7 @@ module lzms_tb;
   bit     failed = 1'b0;
   bit     checks_on = 1'b0;
   bit     initial_reset = 1'b1;
-  int     reset_countdown = 16;
+  int     reset_countdown = 0;
   int     low_edges = 0;
   int     high_edges = 0;
   int     segment = 0;
@@ -284,6 +285,13 @@ module lzms_tb;
     endcase
   endfunction
 
+  // Engine e of the case runs on engine e + rotation, counter addresses included
+  function automatic logic [11:0] rotate_address(logic [11:0] address);
+    if (address < ADDRESS_ENGINES || address >= ADDRESS_ENGINES + 12'h040)
+      return address;
+    return ADDRESS_ENGINES + {2'(address[5:4] - 2'd1 + 2'(rotation)), address[3:0]};
+  endfunction
+
   // Case loading
   function automatic void load_stimulus();
     int open_block [ENGINES];
@@ -300,6 +308,10 @@ module lzms_tb;
         stimulus_error(index, "no end word within the bench's capacity");
         return;
       end
+      if (stim[index][159:156] == KIND_BEAT)
+        stim[index][147:146] += 2'(rotation);
+      else if (stim[index][159:156] inside {KIND_WRITE, KIND_READ, KIND_APB_RESET})
+        stim[index][43:32] = rotate_address(stim[index][43:32]);
       word = stim[index];
       beat_first[index] = 1'b0;
       beat_block[index] = -1;
@@ -399,6 +411,8 @@ module lzms_tb;
         finish_failed("expect.hex has no end word within the bench's capacity");
         return;
       end
+      if (expect_words[index][79:76] == KIND_SEQUENCE)
+        expect_words[index][65:64] += 2'(rotation);
       word = expect_words[index];
       case (word[79:76])
         KIND_SEQUENCE:
@@ -880,7 +894,6 @@ module lzms_tb;
     end
     apb_busy = 1'b0;
     apb_accesses++;
-    last_progress = cycle;
   endtask
 
   // One access, judged by the interface's rules for its place against a core reset
@@ -894,6 +907,7 @@ module lzms_tb;
     string access;
 
     apb_transfer(write, address, data, at_once, got, error);
+    last_progress = cycle;
     if (write)
       access = $sformatf("APB write of %08h to 0x%03x", data, address);
     else
@@ -933,6 +947,7 @@ module lzms_tb;
     logic [31:0] got;
     logic error;
     apb_transfer(1'b0, address, '0, 1'b0, got, error);
+    last_progress = cycle;
     if (error || got != expected_data)
       report_error($sformatf("%s (APB read of 0x%03x): expected %08h, got %08h pslverr %b", what, address,
                              expected_data, got, error));
@@ -1076,6 +1091,7 @@ module lzms_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rotate=%d", rotation));
     if (test_name == "workload" || test_name == "bursts") begin
       gap_percent = 0;
       ready_percent = 100;
@@ -1112,10 +1128,10 @@ module lzms_tb;
     if (!failed)
       load_expected();
     if (!$value$plusargs("max_cycles=%d", max_cycles))
-      max_cycles = 200000 + 100 * longint'(stim_entries) + 20 * send_bytes_total;
+      max_cycles = 100000 + 10 * send_bytes_total;
     if (!failed)
-      $display("bench: case %s, seed %0d, %0d entries, %0d beats, %0d bytes, %0d core resets, clk %0.3f ns",
-               test_name, seed, stim_entries, send_beats_total, send_bytes_total, stim_resets, period_ns);
+      $display("bench: case %s, seed %0d, engines rotated by %0d, %0d entries, %0d beats, %0d bytes, %0d core resets, clk %0.3f ns",
+               test_name, seed, rotation, stim_entries, send_beats_total, send_bytes_total, stim_resets, period_ns);
   end
 
   // Stimulus
@@ -1127,8 +1143,12 @@ module lzms_tb;
     bit apb_at_once;
     bit own_read;
 
-    // The first beat goes out in the first cycle after rst_n rises
+    // The initial core reset lasts through an APB read, which must be refused,
+    // and the first beat goes out in the first cycle after rst_n rises
     activity = "in the initial reset";
+    apb_checked(1'b0, ADDRESS_ID, '0, '0, 1'b1, 1'b0, 1'b1);
+    @(negedge clk);
+    reset_countdown = 1;
     @(posedge rst_n);
     beat_at_once = 1'b1;
     apb_at_once = 1'b0;
