@@ -272,6 +272,43 @@ position. The selector holds the best of ``p``, ``p + 1`` and ``p + 2``.
 Rule S1: the accept or defer decision and the repeat-offset update complete in
 one cycle, in the same register stage.
 
+Pipeline stages
+---------------
+
+A position issued in cycle ``t`` passes these register stages.
+
+========= ========== ==========================================================
+cycle     stage      work
+========= ========== ==========================================================
+t         issue      reads the replay and block entries, forms the four read
+                     addresses, arbitrates the window slot (an extension step or
+                     a restart's first issue, then a line write, then the
+                     search) and loads the window address registers
+t + 1     address    the address registers drive the eight macros; beside them
+                     the distances, history length, validity and offset codes,
+                     and the current bytes from the line store and the fifth
+                     rotator
+t + 2     read       macro data, 32-byte rotation, 16-byte compare, match length
+                     registered at the window; the offsets' bit lengths beside
+t + 3     score      lengths cut at the block's end, four scores, best of four,
+                     written into the selector's window
+t + 4 on  decision   ``p`` is decided once ``p + 1`` and ``p + 2`` are in
+                     (usually ``t + 6``): accept or defer and the repeat-offset
+                     update in one register stage
+========= ========== ==========================================================
+
+The hash unit takes three stages: eligibility and byte fetch, hash and table
+read (the lookup), and bypass with the bucket and replay writes. An extension
+step is requested in cycle ``D``, reads in ``D + 1``, compares in ``D + 2`` and
+restarts the issue stage in ``D + 3``. Sequences pass an emit register, the
+eight-entry queue and the output registers.
+
+Measured over 265,886 restarts after short matches and 64,432 after extensions
+(engine harness, 400 random cases at ``COMPARE_BYTES`` = 16), the search at
+``p + L`` issues 1 or 2 cycles after the later of the accept and ``p + L``'s
+lookup for a short match, and at most 5 cycles after an extension. An
+incompressible line costs 17.0 cycles and a block about one cycle more.
+
 Restart
 -------
 
@@ -351,6 +388,76 @@ these figures: the replay buffer (1,216 registers), the line store (1,024) and
 the queues hold more state than the plan counted, and the rotators and
 comparators less logic. ``COMPARE_BYTES`` stays at its largest value, 16, which
 is nearest the estimate, and no logic is added to reach a size.
+
+Floorplan
+=========
+
+Engine
+------
+
+The engine is a rectangle of width to height 1:1.4. The macros take 12,360
+um2 (eight window macros of 16.72 x 84 um and four register files of 8.36 x
+33.6 um). At 46% utilization of cells, taps and macros over the core, with the
+cells of the first placement (3,732 um2 of cells and about 150 um2 of taps in
+run P1) grown by about 20% for the tree, hold buffers and repair, the planning
+outline is 164.16 x 229.82 um. It is set again at RTL freeze from the routed
+cell area.
+
+The eight window macros sit in two rows, north and south. A row holds two
+window copies, and each copy is a pair of macros (bank 0 and bank 1) mirrored so
+that their pin edges face a channel of 22 um between them. The macros of the
+north row are flipped so that ``addr_in`` and ``clk`` face the band between the
+rows. The rotator and comparator of each copy sit in its channel at the
+``rd_out`` end. The hash way copies form the north row and the repeat copies the
+south row. The band holds issue, scorer, selector, repeat offsets and emitter, so
+the restart loop runs from the band to the far end of each channel and back. A
+west column of about 48 um holds the port registers, the line store, the hash
+unit with its four register files, and the sequence queue. All pins lie on the
+west edge, in its lower 120 um, which faces the top's strip. The engine routes
+on M1 to M6, and its grid ends in M6 straps, which are its supply pins.
+
+Top
+---
+
+The top is a rectangle of width to height 2:1 (698.81 x 349.41 um in run P1).
+The four engines stand in a row along the north edge, in the same orientation,
+with channels of at most 10 um between them and west of ``u_engine0``. The
+top's own logic fills a strip along the south edge. Each staging buffer sits
+below its engine's pin corner, and the two sequence buffers sit mid-strip. The
+streams take the south edge in the entropy block's pin order (Rajkot-LZMS pin
+order). APB, clocks, reset and scan enter mid-north and run down the channel
+between ``u_engine1`` and ``u_engine2``. The top routes on M1 to M7 and crosses
+the engines only on M7. Its M7 straps cover the whole die and are its supply
+pins.
+
+Budgets
+=======
+
+================================ ==========================================
+budget                           value
+================================ ==========================================
+core period                      1,176 ps (func), 10 ns (shift)
+setup and hold uncertainty       35 ps and 8 ps on ``clk``, 300 ps and 8 ps
+                                 on ``apb_pclk``
+on-chip variation                5% early and late on cells and nets, 10% on
+                                 the macros, which have a typical view only
+stream ports                     470 ps input and output delay, from the mean
+                                 clock arrival
+APB ports                        5 ns of the 10 ns period
+engine ports                     half the period each side, since both sides
+                                 are registered
+APB crossing and ``rst_n``       ``set_max_delay`` of one core period, no hold
+SRAM read                        218 ps clock to output plus the 10% derate,
+                                 50 ps setup
+SLVT                             at most 35% of cells
+static IR drop per rail          0.6% in the engine, 1.4% at the top
+================================ ==========================================
+
+The 2% IR limit is shared between the levels because their drops add. The
+engine's own analysis feeds its M6 straps only where the top's M7 straps cross
+them, so the drop along M6 between two M7 straps is counted at the engine. The
+top's analysis feeds its M7 straps where the accelerator's M8 grid crosses them,
+and each engine draws its own power through its M6 straps.
 
 Memories
 ========
