@@ -168,7 +168,8 @@ address   name               type  reset       content
 0x004     ENGINE_CTRL        RW    0x00000001  bit 0 enable, bit 1 history limited to the
                                                block, bits 31:2 reserved, stored and passed
                                                to every engine
-0x008     STATUS             RO    0x00000000  bits 3:0: engine ``e`` busy
+0x008     STATUS             RO    0x00000000  bits 3:0: engine ``e`` busy; bits 7:4:
+                                               engine ``e`` holds a block in its pipeline
 0x010+16e ENGINE_e_BYTES     RO    0           bytes accepted on ``raw_*`` for engine ``e``,
                                                wraps at 2^32
 0x014+16e ENGINE_e_SEQUENCES RO    0           sequences sent on ``seq_*`` for engine ``e``,
@@ -187,6 +188,9 @@ address   name               type  reset       content
 * STATUS bit ``e`` is 1 while engine ``e`` has any accepted byte whose end
   record has not left ``seq_*``: in its staging buffer, in the engine, or in the
   sequence collector.
+* STATUS bit ``4 + e`` shows the engine's own ``stat_busy``, registered. It
+  is a subset of bit ``e`` and falls before the block's end record leaves
+  ``seq_*``, so it serves debugging and is 0 whenever bit ``e`` is 0.
 * A read of an address that holds no register returns 0 with
   ``apb_pslverr = 1``. A write to it, or to a read-only register, is ignored
   with ``apb_pslverr = 1``.

@@ -74,11 +74,23 @@ module lzms_collector (
       arrival_valid <= out_valid | (arrival_valid & ~move);
   end
 
+`ifndef SYNTHESIS
   // A sequence that finds the port register still full would be lost.
+  // Registers may start in any state, so nothing is judged until the reset
+  // has been applied once.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n)
+    if (reset_n && reset_seen)
       assert ((out_valid & arrival_valid & ~move) == 4'd0);
   end
+`endif
 
   // Pair queue
 
@@ -345,6 +357,7 @@ module lzms_collector (
   logic              output_valid;
   logic [127:0]      output_data;
   logic              output_last;
+  logic              output_single;
   logic [1:0]        output_engine;
   logic [1:0][127:0] spill_data;
   logic [1:0]        spill_last;
@@ -385,13 +398,26 @@ module lzms_collector (
   end
 
   always_ff @(posedge clk) begin
-    if (take_spill) begin
+    if (take_spill)
       output_data <= spill_data[spill_read];
+    else if (take_landing)
+      output_data <= landing_data;
+  end
+
+  // The beat's control fields are reset, so seq_tlast, seq_tkeep and seq_tid
+  // are known from reset on, also while seq_tvalid is 0.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      output_last <= 1'b0;
+      output_single <= 1'b0;
+      output_engine <= 2'd0;
+    end else if (take_spill) begin
       output_last <= spill_last[spill_read];
+      output_single <= spill_data[spill_read][63];
       output_engine <= spill_engine[spill_read];
     end else if (take_landing) begin
-      output_data <= landing_data;
       output_last <= landing_last;
+      output_single <= landing_data[63];
       output_engine <= landing_engine;
     end
   end
@@ -411,7 +437,7 @@ module lzms_collector (
 
   assign seq_tvalid = output_valid;
   assign seq_tdata = output_data;
-  assign seq_tkeep = {{8{!output_data[63]}}, 8'hff};
+  assign seq_tkeep = {{8{!output_single}}, 8'hff};
   assign seq_tlast = output_last;
   assign seq_tid = output_engine;
 
@@ -427,7 +453,7 @@ module lzms_collector (
   always_ff @(posedge clk) begin
     if (depart) begin
       sent_engine <= output_engine;
-      sent_pair <= !output_data[63];
+      sent_pair <= !output_single;
       sent_last <= output_last;
     end
   end

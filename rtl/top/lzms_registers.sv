@@ -28,7 +28,8 @@ module lzms_registers (
   input  logic             sent_pair,
   input  logic             sent_last,
 
-  output logic [3:0][31:0] ctrl_word
+  output logic [3:0][31:0] ctrl_word,
+  input  logic [3:0]       engine_busy
 );
 
   localparam logic [31:0] IDENTITY = 32'h4c5a4d53;
@@ -253,6 +254,17 @@ module lzms_registers (
     end
   end
 
+  // Engine pipeline status, registered at the boundary
+
+  logic [3:0] engine_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      engine_held <= 4'd0;
+    else
+      engine_held <= engine_busy;
+  end
+
   // Read and write
 
   logic [31:0] read_value;
@@ -264,7 +276,7 @@ module lzms_registers (
     case (access_word)
       WORD_ID:     read_value = IDENTITY;
       WORD_CTRL:   read_value = engine_ctrl;
-      WORD_STATUS: read_value = {28'd0, busy};
+      WORD_STATUS: read_value = {24'd0, engine_held, busy};
       5'd4:        read_value = byte_count[0];
       5'd5:        read_value = sequence_count[0];
       5'd6:        read_value = block_count[0];

@@ -78,6 +78,7 @@ module lzms_top (
   logic [3:0][63:0]  out_data;
   logic [3:0]        out_last;
   logic [3:0][31:0]  ctrl_word;
+  logic [3:0]        engine_busy;
 
   // Counter events
 
@@ -190,11 +191,11 @@ module lzms_top (
     .sent_engine     (sent_engine),
     .sent_pair       (sent_pair),
     .sent_last       (sent_last),
-    .ctrl_word       (ctrl_word)
+    .ctrl_word       (ctrl_word),
+    .engine_busy     (engine_busy)
   );
 
-  // Engines. STATUS comes from the top's own counts of accepted blocks and sent
-  // end records, which is how the register is defined, so stat_busy is left open.
+  // Engines
 
   lzms_engine u_engine0 (
     .clk       (clk),
@@ -211,7 +212,7 @@ module lzms_top (
     .out_last  (out_last[0]),
     .out_data  (out_data[0]),
     .ctrl_word (ctrl_word[0]),
-    .stat_busy (),
+    .stat_busy (engine_busy[0]),
     .scan_en   (scan_en),
     .scan_in   (4'd0),
     .scan_out  ()
@@ -232,7 +233,7 @@ module lzms_top (
     .out_last  (out_last[1]),
     .out_data  (out_data[1]),
     .ctrl_word (ctrl_word[1]),
-    .stat_busy (),
+    .stat_busy (engine_busy[1]),
     .scan_en   (scan_en),
     .scan_in   (4'd0),
     .scan_out  ()
@@ -253,7 +254,7 @@ module lzms_top (
     .out_last  (out_last[2]),
     .out_data  (out_data[2]),
     .ctrl_word (ctrl_word[2]),
-    .stat_busy (),
+    .stat_busy (engine_busy[2]),
     .scan_en   (scan_en),
     .scan_in   (4'd0),
     .scan_out  ()
@@ -274,7 +275,7 @@ module lzms_top (
     .out_last  (out_last[3]),
     .out_data  (out_data[3]),
     .ctrl_word (ctrl_word[3]),
-    .stat_busy (),
+    .stat_busy (engine_busy[3]),
     .scan_en   (scan_en),
     .scan_in   (4'd0),
     .scan_out  ()
