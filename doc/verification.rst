@@ -34,7 +34,8 @@ kind name         fields
 3    APB read     43:32 address, 31:0 expected data, 48 expected
                   ``apb_pslverr``
 4    core reset   7:0 cycles of ``rst_n`` low, applied at once; beats of the
-                  stimulus up to the next kind 6 are not sent
+                  stimulus up to the next kind 6 are not sent, and APB
+                  accesses there are made while ``rst_n`` is low
 5    APB reset    7:0 ``apb_pclk`` cycles of ``apb_presetn`` low, applied
                   while an APB read of bits 43:32 is in flight
 6    resume       end of the beats that a core reset cut
@@ -64,14 +65,19 @@ longruns       zero runs of 4,096 bytes from position 1,001 and repeated
 blocks         blocks of 1, 3, 4, 5, 16 and 17 bytes, an all-random block, a
                pattern across a block boundary, a partial block followed by
                a block of the same frame, four blocks after a partial line
-               (DR2, DR8)
+               (DR2, DR8). Every engine ends with twenty one-line blocks in
+               a row and a compressible block followed by a tiny one. The
+               case runs twice, the second time with the engines
+               renumbered (``+rotate=2``)
 offsets        matches at exactly the largest offset and one beyond, next to
                restarts (DR3)
 bigframe       a frame of over 64 KB of a repeating pattern (DR10)
 control        ENGINE_CTRL bits 0 and 1 and reserved bits, the register map,
                unmapped addresses, counters and STATUS
-core_reset     ``rst_n`` alone in mid-traffic, a beat in the first cycle
-               after, APB accesses during the core reset
+core_reset     two resets by ``rst_n`` alone in mid-traffic, a beat in the
+               first cycle after each. The first lasts 240 cycles and
+               carries a counter read and an ENGINE_CTRL write, the
+               second lasts 8 cycles
 apb_reset      ``apb_presetn`` alone in mid-traffic, an access in the first
                cycle after
 bursts         whole blocks sent one engine at a time, prints
@@ -82,3 +88,86 @@ stalls         compressible data with heavy back-pressure on ``seq_*``
 Every run passes more than 8 KB through each engine (DR4), and every run checks
 the plain offset of every sequence (DR7). The restart bound (DR9) is an
 assertion in the engine, active in every run.
+
+Registers and resets
+====================
+
+In every run with random back-pressure the testbench reads STATUS every 100 to
+355 ``apb_pclk`` cycles while the traffic flows, and every run reads it at each
+wait-idle point. Bit ``e`` must be 1 when the oldest block in flight of engine
+``e`` has no end record for the whole read, and 0 when the engine has nothing in
+flight and takes no beat meanwhile. Bit ``4 + e`` is free while the engine
+works, but it must never be 1 while bit ``e`` is 0. Bits 31:8 are always 0, and
+at a wait-idle point the whole register reads 0.
+
+An APB access that starts at least 50 ns after ``rst_n`` falls and ends before
+it rises must end with ``apb_pslverr = 1`` and ``apb_prdata = 0``. The stimulus
+accesses inside a core reset wait for that point. An access closer to either
+edge may instead be carried out once, and a read then returns the reset value.
+The testbench adds a read of ENGINE_CTRL of its own to every core reset. It
+overlaps the fall of ``rst_n``, or the rise when the stimulus makes accesses
+inside the reset, because an access in flight as the reset falls may wait for
+its end. Had the refused write of the core_reset case taken effect, it would
+show in the sequences after the reset and in the final read of ENGINE_CTRL,
+which the model expects at its reset value.
+
+Mutants
+=======
+
+The sign-off mutant check of the engine (``signoff run
+signoff/lzms_engine.toml --only mutants``, mutants in ``u_engine0``) caught 27
+of 30 drawn mutants and 18 of 20 in control logic. The same check of the top
+(``signoff/lzms_top.toml``) caught 29 of 30 and 19 of 20. Both runs used this
+testbench and these cases while the engine RTL was still being changed for
+timing, so a later draw can differ. The survivors are listed below by their
+expression, with the reason why no test at the ports can see them.
+
+====================================== ====== ========== ======================================
+mutant                                 level  change     reason
+====================================== ====== ========== ======================================
+``write_line[0]`` in the window enable engine stuck at 0 Bank 0 of each window copy also
+                                                         reads during a write of an odd line.
+                                                         That data reaches the comparators in
+                                                         a slot that went to the write, so no
+                                                         score uses it, and the next search
+                                                         or extension step reads both banks
+                                                         again.
+clock pin of replay entry 12's gate    engine inverted   The entry takes the same data half a
+                                                         cycle early. The issue stage never
+                                                         reads an entry in the cycle in which
+                                                         it is written: the old position is
+                                                         behind the commit point, and the new
+                                                         one counts as inserted only a cycle
+                                                         later. This is a timing fault, which
+                                                         zero-delay simulation cannot show.
+bit 5 of ``window_length[0] + 4``      engine stuck at 0 A length is at most
+                                                         ``COMPARE_BYTES`` (16), so the sum
+                                                         in ``stays`` is at most 20 and bit 5
+                                                         is always 0.
+reset of ``end_known``                 engine stuck at 0 Every entry of the block queue is
+                                                         cleared when a block is pushed into
+                                                         it, and no reader uses an entry
+                                                         before that.
+``mode == MODE_RUN && inserted``       engine stuck at 0 In ``restart_ready``, a line write
+                                                         then takes the slot ahead of the
+                                                         first issue after a restart, which
+                                                         comes a cycle later. The sequences
+                                                         stay the same, and Rule R1 still
+                                                         held in all twelve runs with the
+                                                         engine's assertion on and this
+                                                         change made by hand.
+``in_valid_q || !queue_empty``         top    stuck at 0 In ``stat_busy``, which then rises
+                                                         two or three cycles later when a
+                                                         block enters an empty engine, before
+                                                         its first line takes an end-record
+                                                         credit. The interface leaves the
+                                                         timing of STATUS bits 7:4 free.
+``ctrl_loaded``                        top    inverted   The engines' copies of ENGINE_CTRL
+                                                         change a cycle after the core raises
+                                                         its acknowledge instead of with it.
+                                                         Only a block whose first line
+                                                         reaches the engine in that cycle
+                                                         sees the difference, and the
+                                                         interface allows the old or the new
+                                                         value for it.
+====================================== ====== ========== ======================================

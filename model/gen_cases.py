@@ -168,8 +168,10 @@ class TopModel:
             self.ctrl = data
 
     def register(self, address):
-        """Expected (data, pslverr) of a read at an idle point."""
+        """Expected (data, pslverr) of a read at an idle point or while the core is in reset."""
         address &= ~3
+        if self.cut:
+            return 0, True
         if address == ADDRESS_ID:
             return ID_VALUE, False
         if address == ADDRESS_CTRL:
@@ -402,13 +404,21 @@ class Case:
             for name in COUNTER_NAMES:
                 self.read(counter_address(engine, name))
 
-    def core_reset(self, cycles, order, cut):
-        """Sends order up to cut, resets the core, lists the rest of the cut blocks, resumes."""
+    def core_reset(self, cycles, order, cut, accesses=()):
+        """Sends order up to cut, resets the core, lists the rest of the cut blocks, makes the
+        APB accesses (address and data, None for a read) while the core is in reset, resumes."""
+        if not 4 <= cycles <= 255:
+            raise ValueError(f"a core reset of {cycles} cycles")
         self.send(order[:cut])
         self.emit((KIND_CORE_RESET << 156) | cycles)
         cut_blocks = {(beat.engine, beat.block) for beat in order[:cut]
                       if beat.engine in self.top.open}
         self.send([beat for beat in order[cut:] if (beat.engine, beat.block) in cut_blocks])
+        for address, data in accesses:
+            if data is None:
+                self.read(address)
+            else:
+                self.write(address, data)
         self.emit(KIND_RESUME << 156)
 
     def apb_reset(self, cycles, address):
@@ -631,6 +641,19 @@ def case_blocks(case):
     plans = [small_frames(), protocol_errors(), boundaries(), small_in_frames()]
     case.send(shuffled(plans, rng))
 
+    # The same tail on every engine. Twenty one-line blocks in a row use up the
+    # engine's end-record credits, so later first lines must wait for them. Then
+    # a compressible block and a tiny block of its frame with nothing behind
+    # them: the hash front end skips the tiny block and runs dry while the
+    # search still works on the block before it.
+    tails = []
+    for _ in range(ENGINES):
+        lines = records(rng, 16 * 20, case.state)
+        tail = [(lines[index:index + 16], index == 0) for index in range(0, len(lines), 16)]
+        last = text(rng, 2048, words)
+        tails.append(tail + [(last, True), (last[500:503], False)])
+    case.send(shuffled(tails, rng))
+
 
 def case_control(case):
     rng = case.rng
@@ -698,11 +721,21 @@ def case_core_reset(case):
                 blocks.append((mixed(rng, size, case.words, case.state), index == 0))
         plans.append(blocks)
     order = shuffled(plans, rng)
-    case.core_reset(8, order, len(order) * 3 // 5)
 
+    # A long reset in mid-traffic, with a read of a counter that has counted and
+    # a write that would stop the search, both refused while rst_n is low
+    case.core_reset(240, order, len(order) * 3 // 5,
+                    [(counter_address(2, "bytes"), None), (ADDRESS_CTRL, 0x5A5A5A58)])
+
+    # a short one late in the next traffic, which the bench's own read overlaps
     plans = [[(mixed(rng, 4096, case.words, case.state), True),
               (mixed(rng, 4096, case.words, case.state), False),
               (mixed(rng, 2000 + rng.randint(0, 40), case.words, case.state), False)]
+             for _ in range(ENGINES)]
+    order = shuffled(plans, rng)
+    case.core_reset(8, order, len(order) * 4 // 5)
+
+    plans = [[(mixed(rng, 1500 + rng.randint(0, 40), case.words, case.state), True)]
              for _ in range(ENGINES)]
     case.send(shuffled(plans, rng))
     case.read_counters()

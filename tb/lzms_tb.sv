@@ -35,6 +35,9 @@ module lzms_tb;
   // The APB side learns of a core reset through a synchronizer, so an access this
   // close to an edge of rst_n may end either way
   localparam real RESET_MARGIN_NS = 50.0;
+  // The bench's own read at the end of a core reset starts this many clk cycles
+  // before rst_n rises, and at most one apb_pclk period later
+  localparam int RISE_LEAD = 16;
   localparam int STALL_LIMIT = 20000;
   localparam int APB_TIMEOUT = 400;
   localparam int ERROR_LIMIT = 8;
@@ -457,16 +460,16 @@ module lzms_tb;
     return expect_sequences[e].size();
   endfunction
 
-  // Core reset tracking
-  always @(negedge rst_n) begin
-    core_reset_fall_ns = $realtime;
+  // Core reset edges, noted where the bench drives rst_n. A process waiting on
+  // negedge rst_n was seen to miss the fall when the driving process forked in
+  // the same time step, so the edges are not taken from such a process.
+  function automatic void note_reset_edge();
+    if (rst_n)
+      core_reset_fall_ns = $realtime;
+    else
+      core_reset_rise_ns = $realtime;
     core_reset_edges++;
-  end
-
-  always @(posedge rst_n) begin
-    core_reset_rise_ns = $realtime;
-    core_reset_edges++;
-  end
+  endfunction
 
   function automatic void begin_segment();
     segment++;
@@ -707,8 +710,10 @@ module lzms_tb;
       high_edges = 0;
       if (reset_countdown > 0) begin
         reset_countdown--;
-        if (reset_countdown == 0)
+        if (reset_countdown == 0) begin
+          note_reset_edge();
           rst_n <= 1'b1;
+        end
       end
       if (!checks_on && low_edges > RESET_GRACE)
         checks_on = 1'b1;
@@ -953,9 +958,11 @@ module lzms_tb;
                              expected_data, got, error));
   endtask
 
-  // STATUS against the blocks in flight. A bit must be 1 if the engine's oldest
+  // STATUS against the blocks in flight. Bit e must be 1 if the engine's oldest
   // block in flight at the start of the read still has no end record when the
-  // read ends, and 0 if the engine had nothing in flight and took no beat meanwhile.
+  // read ends, and 0 if the engine had nothing in flight and took no beat
+  // meanwhile. Bit 4 + e is free while the engine works, but never set without
+  // bit e.
   task automatic check_status();
     bit in_flight [ENGINES];
     int ended [ENGINES];
@@ -973,9 +980,11 @@ module lzms_tb;
                   && apb_start_ns >= core_reset_rise_ns + RESET_MARGIN_NS;
     if (!undisturbed)
       return;
-    if (error || got[31:4] != '0)
+    if (error || got[31:8] != '0)
       report_error($sformatf("STATUS read: %08h pslverr %b", got, error));
     for (int e = 0; e < ENGINES; e++) begin
+      if (got[4 + e] && !got[e])
+        report_error($sformatf("STATUS %08h: bit %0d is 1 while bit %0d is 0", got, 4 + e, e));
       if (in_flight[e] && blocks_ended[e] == ended[e] && !got[e])
         report_error($sformatf("STATUS bit %0d is 0 while block %0d of the engine has no end record",
                                e, ended[e]));
@@ -1142,6 +1151,7 @@ module lzms_tb;
     bit beat_at_once;
     bit apb_at_once;
     bit own_read;
+    bit read_at_rise;
 
     // The initial core reset lasts through an APB read, which must be refused,
     // and the first beat goes out in the first cycle after rst_n rises
@@ -1154,6 +1164,7 @@ module lzms_tb;
     apb_at_once = 1'b0;
     in_cut = 1'b0;
     own_read = 1'b0;
+    read_at_rise = 1'b0;
     index = 0;
 
     while (index < stim_entries) begin
@@ -1188,6 +1199,9 @@ module lzms_tb;
           write = word[159:156] == KIND_WRITE;
           release_raw();
           activity = $sformatf("in the APB access of 0x%03x before entry %0d", word[43:32], index);
+          // an access of the stimulus inside a core reset starts once the APB side has seen the reset
+          while (in_cut && !rst_n && $realtime < core_reset_fall_ns + RESET_MARGIN_NS)
+            @(posedge clk);
           apb_checked(write, word[43:32], write ? word[31:0] : '0, word[31:0], word[48], apb_at_once, in_cut);
           apb_at_once = 1'b0;
           beat_at_once = 1'b0;
@@ -1200,15 +1214,24 @@ module lzms_tb;
         KIND_CORE_RESET: begin
           release_raw();
           @(negedge clk);
+          note_reset_edge();
           rst_n = 1'b0;
           reset_countdown = int'(word[7:0]);
           tracked_ctrl = CTRL_RESET;
           in_cut = 1'b1;
           beat_at_once = 1'b0;
-          // The bench's own read that the core reset overlaps, beside the stimulus
-          fork
-            apb_checked(1'b0, ADDRESS_CTRL, '0, CTRL_RESET, 1'b0, 1'b0, 1'b1);
-          join_none
+
+          // The bench's own read that the core reset overlaps, beside the stimulus.
+          // An access in flight when rst_n falls may wait for the end of the reset,
+          // so when the stimulus has accesses inside the reset, the read overlaps
+          // the rise instead.
+          read_at_rise = 1'b0;
+          for (int ahead = index; ahead < stim_entries && stim[ahead][159:156] != KIND_RESUME; ahead++)
+            read_at_rise |= stim[ahead][159:156] inside {KIND_WRITE, KIND_READ};
+          if (!read_at_rise)
+            fork
+              apb_checked(1'b0, ADDRESS_CTRL, '0, CTRL_RESET, 1'b0, 1'b0, 1'b1);
+            join_none
         end
         KIND_APB_RESET: begin
           release_raw();
@@ -1223,7 +1246,15 @@ module lzms_tb;
           in_cut = 1'b0;
           if (!rst_n) begin
             activity = "in a core reset";
-            @(posedge rst_n);
+            if (read_at_rise) begin
+              while (!rst_n && reset_countdown > RISE_LEAD)
+                @(posedge clk);
+              fork
+                apb_checked(1'b0, ADDRESS_CTRL, '0, CTRL_RESET, 1'b0, 1'b0, 1'b1);
+              join_none
+            end
+            if (!rst_n)
+              @(posedge rst_n);
             beat_at_once = 1'b1;
           end else begin
             $display("note: rst_n rose before the resume at entry %0d, so no beat was offered in the first cycle",

@@ -43,6 +43,7 @@ class Parsed:
         self.beat_engines = []
         self.ctrl_writes = []
         self.reads = []
+        self.reset_accesses = []
         self._read_stimulus()
         self._read_expected()
 
@@ -66,6 +67,9 @@ class Parsed:
                     self.beat_engines.append(engine)
                 if field(word, 144, 144):
                     self.blocks.append(open_blocks.pop(engine))
+            elif kind in (gen_cases.KIND_WRITE, gen_cases.KIND_READ) and cut:
+                self.reset_accesses.append((index, kind, field(word, 43, 32), field(word, 31, 0),
+                                            field(word, 48, 48)))
             elif kind == gen_cases.KIND_WRITE:
                 if field(word, 43, 32) == gen_cases.ADDRESS_CTRL:
                     ctrl = field(word, 31, 0)
@@ -258,6 +262,16 @@ def test_blocks(parsed):
     assert any(p + s.ml == block.start + len(block.data)
                for block in engine2 for p, s in case.matches(block))
 
+    # every engine ends with twenty one-line blocks, then a compressible block
+    # and a tiny block of its frame
+    for engine in range(4):
+        blocks = [block for block in case.blocks if block.engine == engine]
+        assert all(len(block.data) == 16 for block in blocks[-22:-2])
+        searched, tiny = blocks[-2:]
+        assert searched.frame and not tiny.frame
+        assert len(searched.data) >= 2048 and len(tiny.data) < 4
+        assert len(list(case.matches(searched))) > 100
+
 
 def test_offsets(parsed):
     case = parsed("offsets")
@@ -321,14 +335,28 @@ def test_control(parsed):
 def test_core_reset(parsed):
     case = parsed("core_reset")
     markers = [word for word in case.expected if field(word, 79, 76) == gen_cases.EXPECT_CORE_RESET]
-    assert len(markers) == 1
-    assert any(not block.sent for block in case.blocks)
-    after = [block for block in case.blocks if block.segment == 1]
-    assert {block.engine for block in after if block.frame} == {0, 1, 2, 3}
-    assert all(sum(len(b.data) for b in after if b.engine == engine) > 8192 for engine in range(4))
+    assert len(markers) == 2
+    for segment in (0, 1):
+        assert any(not block.sent for block in case.blocks if block.segment == segment)
+    last = [block for block in case.blocks if block.segment == 2]
+    assert {block.engine for block in last if block.frame} == {0, 1, 2, 3}
     kinds = [field(word, 159, 156) for word in case.stimulus]
-    reset, resume = kinds.index(gen_cases.KIND_CORE_RESET), kinds.index(gen_cases.KIND_RESUME)
-    assert set(kinds[reset + 1:resume]) == {gen_cases.KIND_BEAT}
+    resets = [index for index, kind in enumerate(kinds) if kind == gen_cases.KIND_CORE_RESET]
+    resumes = [index for index, kind in enumerate(kinds) if kind == gen_cases.KIND_RESUME]
+
+    # the first reset lasts at least 100 cycles and holds a read and a write after
+    # the cut beats, the second holds beats alone
+    reset, resume = resets[0], resumes[0]
+    assert field(case.stimulus[reset], 7, 0) >= 100
+    assert set(kinds[reset + 1:resume - len(case.reset_accesses)]) == {gen_cases.KIND_BEAT}
+    assert set(kinds[resets[1] + 1:resumes[1]]) == {gen_cases.KIND_BEAT}
+    reads = [access for access in case.reset_accesses if access[1] == gen_cases.KIND_READ]
+    writes = [access for access in case.reset_accesses if access[1] == gen_cases.KIND_WRITE]
+    assert len(reads) == 1 and len(writes) == 1
+    assert reads[0][3:] == (0, 1)
+    assert 0x010 <= reads[0][2] < 0x050
+    assert writes[0][2] == gen_cases.ADDRESS_CTRL and not writes[0][3] & 1
+    assert all(reset < index < resume for index, *_ in case.reset_accesses)
 
 
 def test_apb_reset(parsed):
