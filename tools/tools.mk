@@ -98,3 +98,5 @@ tool-versions:
 	@$(EQUIV_TOOL) --version
 
 .PHONY: tool-versions
+
+include $(TOOLS_MK_DIR)checks.mk
