@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 LEVELS := lzms_engine lzms_top
 
@@ -33,7 +34,7 @@ mutants:
 	done
 
 # constraints and taps before routing: the placed engine, the top's netlist
-early: engine-place top-synth
+early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_engine.toml --early $(ENGINE)/results/3_3_place_detail.def --out $(BUILD_DIR)/signoff/lzms_engine.early
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 

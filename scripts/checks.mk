@@ -1,0 +1,213 @@
+# The project's own checks beside sign-off: scan shift through the flat netlist,
+# reset from all-X, flat timing across the levels, and the layout targets.
+# They read the placed outputs, or the routed ones with CHECK_STAGE=routed,
+# and write only under $(BUILD_DIR)/checks.
+
+CHECKS_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ifndef ENGINE_CFG
+include $(CHECKS_MK_DIR)/../flow/flow.mk
+endif
+ifndef CHECKS_TOOLS_MK
+include $(PROJECT_ROOT)/tools/checks.mk
+endif
+
+CHECKS := $(BUILD_DIR)/checks
+CHECK_STAGE ?= placed
+CHECK_THREADS := 4
+
+ifeq ($(filter $(CHECK_STAGE),placed routed),)
+$(error CHECK_STAGE is placed or routed, not '$(CHECK_STAGE)')
+endif
+ifeq ($(CHECK_STAGE),routed)
+CHECK_RESULT := 6_final
+else
+CHECK_RESULT := 3_3_place_detail
+endif
+CHECK_DIR := $(CHECKS)/$(CHECK_STAGE)
+FAULT_DIR := $(CHECKS)/faults
+
+CHECK_TOP_NETLIST    ?= $(TOP)/results/$(CHECK_RESULT).v
+CHECK_ENGINE_NETLIST ?= $(ENGINE)/results/$(CHECK_RESULT).v
+CHECK_TOP_DEF        ?= $(TOP)/results/$(CHECK_RESULT).def
+CHECK_ENGINE_DEF     ?= $(ENGINE)/results/$(CHECK_RESULT).def
+CHECK_CHAINS         ?= $(TOP)/reports/scan_chains.rpt
+
+# The checks take the layout's outputs as they find them and never ask make
+# to build them, so that no run here writes into the levels' folders.
+.PHONY: scan-shift xcheck flat-timing check-targets checks-faults \
+  scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault
+
+# ---------------------------------------------------------------------------
+# scan shift
+
+MACRO_MODELS := $(foreach macro,$(ENGINE_MACROS) $(TOP_MACROS),$(PROJECT_ROOT)/sim/macros/$(macro).v)
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+# $(1) top netlist, $(2) output folder
+scan_shift = $(PYTHON) $(PROJECT_ROOT)/scripts/scan_shift --netlist $(1) --block $(CHECK_ENGINE_NETLIST) \
+  --chains $(CHECK_CHAINS) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+  --bench $(PROJECT_ROOT)/tests/scan/scan_shift_tb.sv --simulator '$(SCAN_SIMULATOR)' --out $(2)
+
+scan-shift:
+	$(call scan_shift,$(CHECK_TOP_NETLIST),$(CHECK_DIR)/scan_shift)
+
+# one scan input tied low halfway down a chain
+scan-shift-fault:
+	@mkdir -p $(FAULT_DIR)/scan_shift
+	$(PYTHON) $(PROJECT_ROOT)/tests/scan/break_chain.py $(CHECK_TOP_NETLIST) $(FAULT_DIR)/scan_shift/broken.v
+	@if $(call scan_shift,$(FAULT_DIR)/scan_shift/broken.v,$(FAULT_DIR)/scan_shift) > $(FAULT_DIR)/scan_shift.txt; then \
+	  cat $(FAULT_DIR)/scan_shift.txt; echo "scan_shift passed a broken chain"; exit 1; fi
+	@cat $(FAULT_DIR)/scan_shift.txt
+	@grep -qE '^ +[0-9]+ .* FAIL ' $(FAULT_DIR)/scan_shift.txt || { echo "scan_shift failed, but on no chain"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# reset from all-X
+
+XCHECK_DIR := $(CHECKS)/xcheck
+XCHECK_MODELS := $(MACRO_MODELS) $(PROJECT_ROOT)/sim/cells/ICGx1_ASAP7_75t_R.v
+
+# $(1) log
+judge_xcheck = grep -h '^XCHECK\|outputs sampled\|^note:' $(1); \
+  if grep -qx 'simulation exit 0' $(1) && grep -qx 'XCHECK PASS' $(1); then echo "xcheck: PASS $(1)"; \
+  else echo "xcheck: FAIL $(1)"; false; fi
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(TOP_FILES) $(XCHECK_MODELS) $(PROJECT_ROOT)/tests/xcheck/xcheck_top_tb.sv > $(XCHECK_DIR)/top.f
+	@printf '%s\n' $(ENGINE_FILES) $(XCHECK_MODELS) $(PROJECT_ROOT)/tests/xcheck/xcheck_engine_tb.sv > $(XCHECK_DIR)/engine.f
+	$(call simulate_reset_check,$(XCHECK_DIR)/top.f,xcheck_top_tb,$(XCHECK_DIR)/top.log)
+	$(call simulate_reset_check,$(XCHECK_DIR)/engine.f,xcheck_engine_tb,$(XCHECK_DIR)/engine.log)
+	@status=0; \
+	{ $(call judge_xcheck,$(XCHECK_DIR)/top.log); } || status=1; \
+	{ $(call judge_xcheck,$(XCHECK_DIR)/engine.log); } || status=1; \
+	exit $$status
+
+# A reset dropped in a copy of the RTL, for each bench: the staging queue's
+# count, which holds raw_tready unknown, and the engine input queue's ready.
+XCHECK_FAULT := $(FAULT_DIR)/xcheck
+
+# $(1) level (top, engine), $(2) its RTL files, $(3) the output that must be unknown
+define xcheck_fault
+	@rm -rf $(XCHECK_FAULT)/$(1) && mkdir -p $(XCHECK_FAULT)/$(1)
+	cp -r $(PROJECT_ROOT)/rtl $(XCHECK_FAULT)/$(1)/rtl
+	patch -s -p1 -d $(XCHECK_FAULT)/$(1) < $(PROJECT_ROOT)/tests/xcheck/drop_$(1)_reset.patch
+	@printf '%s\n' $(patsubst rtl/%,$(XCHECK_FAULT)/$(1)/rtl/%,$(patsubst $(PROJECT_ROOT)/%,%,$(2))) \
+	  $(XCHECK_MODELS) $(PROJECT_ROOT)/tests/xcheck/xcheck_$(1)_tb.sv > $(XCHECK_FAULT)/$(1)/files.f
+	$(call simulate_reset_check,$(XCHECK_FAULT)/$(1)/files.f,xcheck_$(1)_tb,$(XCHECK_FAULT)/$(1).log)
+	@if { $(call judge_xcheck,$(XCHECK_FAULT)/$(1).log); }; then echo "the reset check passed a dropped reset"; exit 1; fi
+	@grep -q '^XCHECK FAIL $(3) ' $(XCHECK_FAULT)/$(1).log || { echo "$(3) was never unknown"; exit 1; }
+endef
+
+xcheck-fault:
+	$(call xcheck_fault,top,$(TOP_FILES),raw_tready)
+	$(call xcheck_fault,engine,$(ENGINE_FILES),in_ready)
+
+# ---------------------------------------------------------------------------
+# flat timing: the top's netlist with the engine's in every instance
+
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
+FLAT_MACRO_LIBS := $(call macro_libs,$(ENGINE_MACROS) $(TOP_MACROS))
+FLAT_REPORTS := $(foreach session,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(session).rpt)
+
+# Routed levels bring a SPEF for each corner and a clock tree. Placed levels
+# have neither: their parasitics are estimated from the placement, once for
+# both corners, and the clocks are ideal.
+ifeq ($(CHECK_STAGE),routed)
+flat_spef = $(1)/results/6_final_$(2).spef
+FLAT_PROPAGATED := 1
+FLAT_ESTIMATES :=
+else
+flat_spef = $(FLAT_DIR)/$(notdir $(1)).spef
+FLAT_PROPAGATED := 0
+FLAT_ESTIMATES := $(FLAT_DIR)/lzms_engine.spef $(FLAT_DIR)/lzms_top.spef
+endif
+
+# $(1) DEF, $(2) LEF, $(3) Liberty, $(4) SPEF
+define estimate_parasitics
+	@mkdir -p $(dir $(4))
+	ESTIMATE_LEFS='$(2)' ESTIMATE_LIBS='$(3)' ESTIMATE_DEF=$(1) ESTIMATE_SET_RC=$(SET_RC) ESTIMATE_SPEF=$(4) \
+	  $(PARASITIC_ESTIMATOR) -threads $(CHECK_THREADS) -no_splash -no_init -exit \
+	  $(PROJECT_ROOT)/scripts/estimate_parasitics.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+# $(1) mode, $(2) corner, $(3) report, $(4) engine SPEF
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INSTANCES='$(FLAT_INSTANCES)' \
+  FLAT_LIBS='$($(2)_LIB_FILES) $(FLAT_MACRO_LIBS)' \
+  FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_BLOCK_NETLIST=$(CHECK_ENGINE_NETLIST) \
+  FLAT_TOP_SPEF=$(call flat_spef,$(TOP),$(2)) FLAT_BLOCK_SPEF=$(4) \
+  FLAT_SDC=$(TOP_SDC) FLAT_BLOCK_SDC=$(ENGINE_SDC) FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORT=$(3)
+
+# $(1) mode, $(2) corner
+flat_session = $(call run_layout,$(PROJECT_ROOT)/scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(call flat_env,$(1),$(2),$(FLAT_DIR)/$(1)_$(2).rpt,$(call flat_spef,$(ENGINE),$(2))))
+
+flat-timing: TOOL_THREADS := $(CHECK_THREADS)
+flat-timing:
+	@rm -f $(FLAT_REPORTS)
+ifneq ($(FLAT_ESTIMATES),)
+	$(call estimate_parasitics,$(CHECK_ENGINE_DEF),$(TECH_LEF) $(SC_LEFS) $(ENGINE_MACRO_LEFS),$(SS_LIB_FILES) $(ENGINE_MACRO_LIBS),$(FLAT_DIR)/lzms_engine.spef)
+	$(call estimate_parasitics,$(CHECK_TOP_DEF),$(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(ENGINE_LEF),$(SS_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib,$(FLAT_DIR)/lzms_top.spef)
+endif
+	$(call flat_session,func,SS)
+	$(call flat_session,func,FF)
+	$(call flat_session,shift,SS)
+	$(call flat_session,shift,FF)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FLAT_REPORTS) > $(FLAT_DIR)/summary.txt; \
+	  status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
+
+# a session without the engine's SPEF, and a summary with a report missing
+flat-timing-fault: TOOL_THREADS := $(CHECK_THREADS)
+flat-timing-fault:
+	@mkdir -p $(FAULT_DIR)/flat_timing
+	@rm -f $(FAULT_DIR)/flat_timing/func_SS.rpt
+	@if $(call flat_env,func,SS,$(FAULT_DIR)/flat_timing/func_SS.rpt,$(FAULT_DIR)/flat_timing/missing.spef) \
+	  $(LAYOUT_RUN) -log $(FAULT_DIR)/flat_timing/func_SS.log $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+	  > $(FAULT_DIR)/flat_timing/func_SS.out 2>&1; then echo "flat timing ran without the engine's SPEF"; exit 1; fi
+	grep "cannot read $(FAULT_DIR)/flat_timing/missing.spef" $(FAULT_DIR)/flat_timing/func_SS.out
+	@test ! -e $(FAULT_DIR)/flat_timing/func_SS.rpt || { echo "a failed session left a report"; exit 1; }
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FAULT_DIR)/flat_timing/func_SS.rpt \
+	  > $(FAULT_DIR)/flat_timing/summary.txt; then echo "the summary passed a missing report"; exit 1; fi
+	@cat $(FAULT_DIR)/flat_timing/summary.txt
+
+# ---------------------------------------------------------------------------
+# layout targets
+
+TARGET_LEFS := $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(ENGINE_MACROS) $(TOP_MACROS)) $(ENGINE_LEF)
+SIGNOFF_REPORTS := $(BUILD_DIR)/signoff
+
+# $(1) engine DEF, $(2) top DEF, $(3) engine sign-off report, $(4) top sign-off report
+check_targets = $(PYTHON) $(PROJECT_ROOT)/scripts/check_targets.py --stage $(CHECK_STAGE) \
+  --engine-def $(1) --top-def $(2) --lef $(TARGET_LEFS) --engine-settings $(ENGINE_CFG) \
+  --engine-report $(3) --top-report $(4) \
+  --engine-limits $(PROJECT_ROOT)/signoff/lzms_engine.limits.toml --top-limits $(PROJECT_ROOT)/signoff/lzms_top.limits.toml
+
+check-targets:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_targets,$(CHECK_ENGINE_DEF),$(CHECK_TOP_DEF),$(SIGNOFF_REPORTS)/lzms_engine/report.json,$(SIGNOFF_REPORTS)/lzms_top/report.json) \
+	  > $(CHECK_DIR)/check_targets.txt; status=$$?; cat $(CHECK_DIR)/check_targets.txt; exit $$status
+
+# one bad input for each target, each of which must fail its own item
+TARGETS_FAULT := $(FAULT_DIR)/targets
+check-targets-fault:
+	@mkdir -p $(TARGETS_FAULT)
+	$(PYTHON) $(PROJECT_ROOT)/tests/targets/make_bad_inputs.py $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF) $(TARGETS_FAULT) \
+	  > $(TARGETS_FAULT)/cases.txt
+	@status=0; cases=0; \
+	while read name target; do \
+	  cases=$$((cases + 1)); \
+	  engine_def=$(CHECK_ENGINE_DEF); top_def=$(CHECK_TOP_DEF); \
+	  engine_report=$(SIGNOFF_REPORTS)/lzms_engine/report.json; top_report=$(SIGNOFF_REPORTS)/lzms_top/report.json; \
+	  case $$name in \
+	    engine_*) engine_def=$(TARGETS_FAULT)/$$name.def ;; \
+	    top_*) top_def=$(TARGETS_FAULT)/$$name.def ;; \
+	    ir_*) engine_report=$(TARGETS_FAULT)/ir_engine.json; top_report=$(TARGETS_FAULT)/ir_top.json ;; \
+	  esac; \
+	  if $(call check_targets,$$engine_def,$$top_def,$$engine_report,$$top_report) > $(TARGETS_FAULT)/$$name.txt; then \
+	    echo "$$name: check_targets passed"; status=1; \
+	  elif line=$$(grep -m 1 "^FAIL $$target:" $(TARGETS_FAULT)/$$name.txt); then echo "$$name: $$line"; \
+	  else echo "$$name: $$target did not fail"; status=1; fi; \
+	done < $(TARGETS_FAULT)/cases.txt; \
+	test $$cases -ge 8 || { echo "only $$cases bad inputs"; status=1; }; \
+	exit $$status
+
+checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault

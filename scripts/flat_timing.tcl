@@ -1,0 +1,116 @@
+# Flat timing of lzms_top with its engine instances, one mode and one corner a session
+
+proc need {path} {
+  if {![file readable $path]} {
+    error "flat timing: cannot read $path"
+  }
+  return $path
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set instances $::env(FLAT_INSTANCES)
+
+# views and netlists
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty [need $lib]
+}
+read_verilog [need $::env(FLAT_TOP_NETLIST)]
+read_verilog [need $::env(FLAT_BLOCK_NETLIST)]
+link_design lzms_top
+
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if {![llength $cell] || [get_property $cell ref_name] ne "lzms_engine"} {
+    error "flat timing: no lzms_engine instance $instance"
+  }
+}
+
+# parasitics: the top's, then the engine's once for each instance
+read_spef [need $::env(FLAT_TOP_SPEF)]
+foreach instance $instances {
+  read_spef -path $instance [need $::env(FLAT_BLOCK_SPEF)]
+}
+
+# constraints; behind a built tree the port budgets count from the registers'
+# mean clock arrival, as in the flow
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built $::env(FLAT_PROPAGATED)
+read_sdc [need $::env(FLAT_SDC)]
+
+# The engine's own SDC is not read, because its port budgets stand for the
+# top. Only its derates of the macros that have a typical view alone are taken
+# from it, so that the window and hash macros keep their 10%.
+set block_sdc [open [need $::env(FLAT_BLOCK_SDC)]]
+set derates 0
+foreach line [split [read $block_sdc] "\n"] {
+  if {[regexp {^\s*set_timing_derate\s.*get_lib_cells} $line]} {
+    eval $line
+    incr derates
+  }
+}
+close $block_sdc
+if {!$derates} {
+  error "flat timing: no macro derate in $::env(FLAT_BLOCK_SDC)"
+}
+
+if {$::env(FLAT_PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+
+# results
+proc slack_line {side} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  return [format "wns %.1f tns %.1f worst %.1f" [expr {min(0.0, $worst)}] $total $worst]
+}
+
+proc worst_paths {handle side label count} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    puts $handle [format "path %s %.1f %s %s" $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Drivers without parasitics count only where their net has loads: unused
+# adder carries, ties and unread ports drive nothing.
+proc unannotated_drivers {} {
+  sta::with_output_to_variable text {
+    report_parasitic_annotation -report_unannotated
+  }
+  set loaded {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "flat timing: unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      lappend loaded $name
+    }
+  }
+  return $loaded
+}
+
+set report $::env(FLAT_REPORT)
+file mkdir [file dirname $report]
+set handle [open $report.new w]
+puts $handle "mode $mode corner $corner clocks [expr {$::env(FLAT_PROPAGATED) ? {propagated} : {ideal}}]"
+puts $handle "top $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF)"
+puts $handle "block $::env(FLAT_BLOCK_NETLIST) $::env(FLAT_BLOCK_SPEF) [join $instances ,]"
+puts $handle "instances [llength [get_cells -hierarchical *]] registers [llength [all_registers]]"
+puts $handle "setup [slack_line max]"
+puts $handle "hold [slack_line min]"
+set missing [unannotated_drivers]
+puts $handle "unannotated [llength $missing] [join $missing { }]"
+worst_paths $handle max setup 5
+worst_paths $handle min hold 5
+close $handle
+file rename -force $report.new $report
