@@ -63,12 +63,14 @@ compress       compressible data with short and long matches and repeat
 longruns       zero runs of 4,096 bytes from position 1,001 and repeated
                records of several KB, with back-pressure (DR1)
 blocks         blocks of 1, 3, 4, 5, 16 and 17 bytes, an all-random block, a
-               pattern across a block boundary, a partial block followed by
-               a block of the same frame, four blocks after a partial line
-               (DR2, DR8). Every engine ends with twenty one-line blocks in
-               a row and a compressible block followed by a tiny one. The
-               case runs twice, the second time with the engines
-               renumbered (``+rotate=2``)
+               pattern across a block boundary, a partial block followed by a
+               block of the same frame, four blocks after a partial line
+               (DR2, DR8). A new frame matches with repeat 0 up to byte 16,
+               and its line 1 is sent late into a ring line and a line store
+               slot whose old data would change the match (R2). Every engine
+               ends with twenty one-line blocks in a row and a compressible
+               block followed by a tiny one. The case runs twice, the second
+               time with the engines renumbered (``+rotate=2``)
 offsets        matches at exactly the largest offset and one beyond, next to
                restarts (DR3)
 bigframe       a frame of over 64 KB of a repeating pattern (DR10)

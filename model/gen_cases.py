@@ -641,6 +641,29 @@ def case_blocks(case):
     plans = [small_frames(), protocol_errors(), boundaries(), small_in_frames()]
     case.send(shuffled(plans, rng))
 
+    # Rule W1 at a frame start on engine 3. The new frame matches at 8 with
+    # repeat 0 (distance 1) for 9 bytes, up to byte 16. Its line 1 takes the
+    # ring line that the old frame's first line ("b" and zeros) wrote 8,192
+    # positions earlier, and a line store slot that held zeros. Issued before
+    # line 1 is written, the search of 8 would find 10 bytes against the old
+    # ring line or 8 against the old slot. Line 0 goes alone into an idle
+    # engine and the other engines' beats follow before line 1.
+    engine = 3
+    old_start = case.top.engines[engine].next_start
+    plans = [[(text(rng, 1024, words), True)] for _ in range(ENGINES)]
+    plans[engine] = [(b"b" + bytes(8175), True)]
+    case.send(shuffled(plans, rng))
+    case.wait_idle()
+
+    new = b"ABCDEFG" + b"a" * 10 + b"b" + text(rng, 78, words)
+    first, *rest = block_beats(engine, 0, new, True)
+    plans = [[(text(rng, 2048, words), True)] for _ in range(ENGINES)]
+    plans[engine] = []
+    case.send([first] + shuffled(plans, rng) + rest)
+    new_start = case.top.engines[engine].blocks[-1].start
+    if new_start + LINE_BYTES - old_start != 8192:
+        raise ValueError(f"line 1 of the frame at {new_start} does not reuse the line at {old_start}")
+
     # The same tail on every engine. Twenty one-line blocks in a row use up the
     # engine's end-record credits, so later first lines must wait for them. Then
     # a compressible block and a tiny block of its frame with nothing behind

@@ -23,6 +23,7 @@ class Block:
         self.ctrl = ctrl
         self.data = bytearray()
         self.beats = 0
+        self.beat_indices = []
         self.sent = True
         self.start = None
         self.sequences = []
@@ -62,6 +63,7 @@ class Parsed:
                 block = open_blocks[engine]
                 block.data += field(word, 127, 0).to_bytes(16, "little")[:keep.bit_length()]
                 block.beats += 1
+                block.beat_indices.append(index)
                 block.sent = block.sent and not cut
                 if not cut:
                     self.beat_engines.append(engine)
@@ -261,6 +263,23 @@ def test_blocks(parsed):
     engine2 = [block for block in case.blocks if block.engine == 2]
     assert any(p + s.ml == block.start + len(block.data)
                for block in engine2 for p, s in case.matches(block))
+
+    # Rule W1: a frame that matches at 8 with repeat 0 up to byte 16, whose line
+    # 1 reuses the ring line of an older line starting with "b", with line 1
+    # sent well after line 0
+    found = []
+    for block in case.blocks:
+        if not block.frame or bytes(block.data[7:18]) != b"a" * 10 + b"b" or block.beats < 3:
+            continue
+        line = block.start + 16 - 8192
+        holders = [earlier for earlier in case.blocks if earlier.engine == block.engine
+                   and earlier.segment == block.segment
+                   and earlier.start <= line < earlier.start + len(earlier.data)]
+        if holders and holders[0].data[line - holders[0].start] == ord("b"):
+            found.append(block)
+    assert len(found) == 1
+    assert found[0].sequences[0].tuple() == (8, 9, 1, 1)
+    assert found[0].beat_indices[1] - found[0].beat_indices[0] > 100
 
     # every engine ends with twenty one-line blocks, then a compressible block
     # and a tiny block of its frame

@@ -292,3 +292,18 @@ def test_first_block_after_reset_starts_a_frame():
     engine.reset()
     assert run(engine, b"abcdefgh" * 4, False) == [(8, 24, 3, 8), ("end", 0)]
     assert engine.blocks[0].frame_start
+
+
+# repeat 0 at a frame start
+
+def test_repeat_0_up_to_a_line_of_old_data():
+    engine = Engine()
+    assert run(engine, b"b" + bytes(8175), True) == [(2, 8174, 1, 1), ("end", 0)]
+
+    # The new frame starts at 8,176, so its line 1 takes the old frame's first
+    # ring line. At 8 repeat 0 (distance 1) finds 9 bytes and scores 35, 9 and
+    # 10 score 31 and 27, so 8 is taken. A search of 8 that read the old "b" at
+    # byte 16 would find 10.
+    new = b"ABCDEFG" + b"a" * 10 + b"b" + b"cdefghijklmnopqrstuvwxyz012345"
+    assert run(engine, new, True) == [(8, 9, 1, 1), ("end", 31)]
+    assert engine.blocks[1].start + 16 - engine.blocks[0].start == 8192
