@@ -75,12 +75,13 @@ define run_equivalence
 	mv $(1)/logs/eqcheck.run $(1)/logs/equivalence.log
 endef
 
-# layout: one stage script in laypnr
+# layout: one stage script in laypnr, with laypnr's own options by step
 # $(1) script, $(2) log file, $(3) environment (the stage's settings)
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(TOOL_THREADS) -no_splash -no_init -exit
+LAYOUT_OPTIONS := $(abspath $(TOOLS_MK_DIR)layout_options.tcl)
 define run_layout
 	@mkdir -p $(dir $(2))
-	$(3) $(LAYOUT_RUN) -log $(2) $(1) > $(2).out 2>&1 || { tail -40 $(2).out; exit 1; }
+	$(3) FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) $(LAYOUT_RUN) -log $(2) $(1) > $(2).out 2>&1 || { tail -40 $(2).out; exit 1; }
 endef
 
 # simulation: a file list, a top and a seed; exits 1 on $$error or a failed assertion
