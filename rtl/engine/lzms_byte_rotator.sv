@@ -1,25 +1,30 @@
-// Takes BYTES bytes from a 32-byte circular window, starting at byte `offset`
+// Takes BYTES bytes from a 32-byte circular window, starting at byte `offset`.
+// Each group of output bytes in every stage has its own copy of the offset, so
+// no select drives more than 32 / GROUPS bytes of a stage.
 module lzms_byte_rotator #(
-  parameter int BYTES = 16
+  parameter int BYTES  = 16,
+  parameter int GROUPS = 1
 ) (
-  input  logic [255:0]         window_bytes,
-  input  logic [4:0]           offset,
-  output logic [8*BYTES-1:0]   result
+  input  logic [255:0]              window_bytes,
+  input  logic [GROUPS-1:0][4:0]    offset,
+  output logic [8*BYTES-1:0]        result
 );
 
-  logic [255:0] stage1;
-  logic [255:0] stage2;
-  logic [255:0] stage3;
-  logic [255:0] stage4;
-  logic [255:0] stage5;
+  localparam int GROUP_BYTES = 32 / GROUPS;
 
   // rotate right by 16, 8, 4, 2 and 1 bytes
-  assign stage1 = offset[4] ? {window_bytes[127:0], window_bytes[255:128]} : window_bytes;
-  assign stage2 = offset[3] ? {stage1[63:0], stage1[255:64]} : stage1;
-  assign stage3 = offset[2] ? {stage2[31:0], stage2[255:32]} : stage2;
-  assign stage4 = offset[1] ? {stage3[15:0], stage3[255:16]} : stage3;
-  assign stage5 = offset[0] ? {stage4[7:0], stage4[255:8]} : stage4;
+  always_comb begin
+    logic [31:0][7:0] bytes;
+    logic [31:0][7:0] rotated;
 
-  assign result = stage5[8*BYTES-1:0];
+    bytes = window_bytes;
+    for (int level = 0; level < 5; level++) begin
+      for (int j = 0; j < 32; j++) begin
+        rotated[j] = offset[j / GROUP_BYTES][4 - level] ? bytes[(j + (16 >> level)) % 32] : bytes[j];
+      end
+      bytes = rotated;
+    end
+    result = bytes[BYTES-1:0];
+  end
 
 endmodule

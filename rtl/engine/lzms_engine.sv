@@ -327,6 +327,7 @@ module lzms_engine #(
   logic [3:0][3:0]   score_cost;
   logic [15:0]       issue_position;
   logic [4:0]        issue_remaining;
+  logic [4:0]        read_remaining;
 
   lzms_issue u_issue (
     .clk                   (clk),
@@ -365,27 +366,29 @@ module lzms_engine #(
     .score_distance        (score_distance),
     .score_cost            (score_cost),
     .issue_position        (issue_position),
-    .issue_remaining       (issue_remaining)
+    .issue_remaining       (issue_remaining),
+    .read_remaining        (read_remaining)
   );
 
   // window
-  logic [3:0][4:0] length;
-  logic [4:0]      extend_length;
+  logic [3:0][COMPARE_BYTES-1:0] leading;
+  logic [4:0]                    extend_length;
 
   lzms_window #(
     .COMPARE_BYTES (COMPARE_BYTES)
   ) u_window (
-    .clk           (clk),
-    .reset_n       (reset_n),
-    .write_next    (write_next),
-    .write_line    (write_line[8:0]),
-    .search_next   (search_next),
-    .extend_next   (extend_next),
-    .read_address  (read_address),
-    .write_data    (head_data),
-    .current_bytes (current_bytes),
-    .length        (length),
-    .extend_length (extend_length)
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .write_next     (write_next),
+    .write_line     (write_line[8:0]),
+    .search_next    (search_next),
+    .extend_next    (extend_next),
+    .read_address   (read_address),
+    .write_data     (head_data),
+    .current_bytes  (current_bytes),
+    .remaining      (read_remaining),
+    .leading        (leading),
+    .extend_length  (extend_length)
   );
 
   // scorer
@@ -411,7 +414,7 @@ module lzms_engine #(
     .code               (score_code),
     .distance           (score_distance),
     .cost               (score_cost),
-    .length             (length),
+    .leading            (leading),
     .best_valid         (best_valid),
     .best_has           (best_has),
     .best_score         (best_score),
@@ -550,6 +553,20 @@ module lzms_engine #(
   end
 
 `ifndef SYNTHESIS
+  // Registers may start in any state, so nothing is judged until the reset
+  // has been applied once.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Rule W1: a position issues only once the line of byte min(p + 15, E) is
   // written. issue_remaining is min(20, E - p + 1).
   logic [15:0] needed_byte;
@@ -559,7 +576,7 @@ module lzms_engine #(
   assign lines_beyond = write_line - needed_byte[15:4];
 
   always_ff @(posedge clk) begin
-    if (reset_n && search_next) begin
+    if (reset_n && reset_seen && search_next) begin
       assert (lines_beyond >= 12'd1 && lines_beyond <= 12'd8)
         else $error("rule W1: position %0d issued before line %0d is written", issue_position, needed_byte[15:4]);
     end
@@ -600,7 +617,7 @@ module lzms_engine #(
         accept_cycle <= cycle;
       end
 
-      if (restart_pending) begin
+      if (restart_pending && reset_seen) begin
         if (!bound_known && lookup_valid && lookup_position == restart_target) begin
           bound_known <= 1'b1;
           bound       <= later(restart_from, cycle) + 8;

@@ -51,6 +51,7 @@ module lzms_extender #(
   logic [3:0] written_ahead;
   logic [5:0] reach;
   logic       lines_ready;
+  logic       last_step;
 
   assign end_ahead     = end_line - position[7:4];
   assign to_end        = {1'b0, end_ahead, 4'd0} + 9'(end_bytes) - 9'(position[3:0]);
@@ -58,6 +59,13 @@ module lzms_extender #(
   assign written_ahead = write_line - position[7:4];
   assign reach         = 6'(position[3:0]) + 6'(STEP + 2);
   assign lines_ready   = end_known || written_ahead > 4'(reach[5:4]);
+
+  // remaining <= STEP without the sum: the end lies in the step's own line, or
+  // in the next line close enough to the step's byte
+  assign last_step = end_known
+                  && ((end_ahead == 4'd0 && end_bytes >= 5'(position[3:0])
+                       && end_bytes - 5'(position[3:0]) <= 5'(STEP))
+                   || (end_ahead == 4'd1 && 6'(end_bytes) + 6'(16 - STEP) <= 6'(position[3:0])));
 
   assign step_next         = active && issuing && lines_ready;
   assign candidate_address = candidate;
@@ -97,7 +105,7 @@ module lzms_extender #(
         active  <= 1'b1;
         issuing <= 1'b1;
       end
-      if (step_next && remaining <= 5'(STEP)) begin
+      if (step_next && last_step) begin
         issuing <= 1'b0;
       end
       if (finish) begin

@@ -86,8 +86,22 @@ module lzms_input_queue #(
   end
 
 `ifndef SYNTHESIS
+  // Registers may start in any state, so nothing is judged until the reset
+  // has been applied once.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(push && count == 3'(DEPTH) && !pop))
         else $error("input queue overflow");
       assert (!(pop && count == 3'd0))

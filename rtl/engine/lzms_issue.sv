@@ -54,7 +54,10 @@ module lzms_issue (
   output logic [3:0][3:0]    score_cost,
 
   output logic [15:0]        issue_position,
-  output logic [4:0]         issue_remaining
+  output logic [4:0]         issue_remaining,
+
+  // to the window, in its read cycle
+  output logic [4:0]         read_remaining
 );
 
   localparam logic [1:0]  MODE_RUN   = 2'd0;
@@ -74,7 +77,6 @@ module lzms_issue (
   logic [15:0] way1;
   logic [4:0]  remaining;
   logic        saturated;
-  logic [15:0] inserted_lead;
   logic        inserted;
   logic        issue;
 
@@ -83,8 +85,10 @@ module lzms_issue (
   assign way1          = replay_entry[31:16];
   assign remaining     = replay_entry[36:32];
   assign saturated     = replay_entry[37];
-  assign inserted_lead = inserted_end - position;
-  assign inserted      = inserted_lead != 16'd0 && !inserted_lead[15];
+  // The sign of inserted_end - position is its top bits' difference and the
+  // borrow from below, which is a compare rather than a subtraction.
+  assign inserted = inserted_end != position
+                 && !(inserted_end[15] ^ position[15] ^ (inserted_end[14:0] < position[14:0]));
 
   // A restart issues its first position whatever the credits, which keeps the
   // restart bound under back-pressure. The selector then waits for a credit
@@ -200,7 +204,7 @@ module lzms_issue (
   logic [12:0]      history;
   logic [12:0]      repeat0_less;
   logic [3:0][15:0] distance;
-  logic [3:0]       candidate_valid;
+  logic [3:0]       candidate_near;
   logic [3:0][1:0]  code;
 
   assign history      = address_saturated ? MAX_OFFSET : address_position[12:0] + address_history_key;
@@ -211,6 +215,21 @@ module lzms_issue (
   assign distance[2] = {3'd0, address_repeats[0]};
   assign distance[3] = {3'd0, address_repeats[1]};
 
+  // A hash candidate's distance equals an offset when the way plus the offset
+  // gives the position. That sum is checked bit by bit without a carry chain,
+  // so the codes do not wait for the distance subtraction.
+  function automatic logic adds_up(input logic [15:0] a, input logic [15:0] b, input logic [15:0] sum);
+    logic [15:0] carry;
+
+    carry = {(a[14:0] & b[14:0]) | ((a[14:0] | b[14:0]) & ~sum[14:0]), 1'b0};
+    return (a ^ b ^ sum) == carry;
+  endfunction
+
+  logic [1:0][15:0] way;
+
+  assign way[0] = address_way0;
+  assign way[1] = address_way1;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic equal0;
@@ -218,12 +237,19 @@ module lzms_issue (
       logic equal2;
       logic equal_less;
 
-      candidate_valid[i] = address_enable && distance[i] != 16'd0
-                        && distance[i] <= {3'd0, history};
-      equal0     = distance[i] == {3'd0, address_repeats[0]};
-      equal1     = distance[i] == {3'd0, address_repeats[1]};
-      equal2     = distance[i] == {3'd0, address_repeats[2]};
-      equal_less = distance[i] == {3'd0, repeat0_less};
+      // the compare with the history waits for the read cycle
+      candidate_near[i] = address_enable && distance[i] != 16'd0 && distance[i][15:13] == 3'd0;
+      if (i < 2) begin
+        equal0     = adds_up(way[i], {3'd0, address_repeats[0]}, address_position);
+        equal1     = adds_up(way[i], {3'd0, address_repeats[1]}, address_position);
+        equal2     = adds_up(way[i], {3'd0, address_repeats[2]}, address_position);
+        equal_less = adds_up(way[i], {3'd0, repeat0_less}, address_position);
+      end else begin
+        equal0     = distance[i] == {3'd0, address_repeats[0]};
+        equal1     = distance[i] == {3'd0, address_repeats[1]};
+        equal2     = distance[i] == {3'd0, address_repeats[2]};
+        equal_less = distance[i] == {3'd0, repeat0_less};
+      end
 
       // repeat codes, with literal length zero shifted by one
       if (!address_literals_zero) begin
@@ -234,14 +260,15 @@ module lzms_issue (
     end
   end
 
-  // read cycle: offset bit lengths
+  // read cycle: history check and offset bit lengths
   logic              read_valid;
   logic [15:0]       read_position;
-  logic [4:0]        read_remaining;
   logic              read_literals_zero;
-  logic [3:0]        read_candidate_valid;
+  logic [3:0]        read_candidate_near;
+  logic [12:0]       read_history;
   logic [3:0][1:0]   read_code;
   logic [3:0][12:0]  read_distance;
+  logic [3:0]        read_candidate_valid;
   logic [3:0][3:0]   cost;
 
   always_ff @(posedge clk) begin
@@ -257,11 +284,18 @@ module lzms_issue (
       read_position        <= address_position;
       read_remaining       <= address_remaining;
       read_literals_zero   <= address_literals_zero;
-      read_candidate_valid <= candidate_valid;
+      read_candidate_near  <= candidate_near;
+      read_history         <= history;
       read_code            <= code;
       for (int i = 0; i < 4; i++) begin
         read_distance[i] <= distance[i][12:0];
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_candidate_valid[i] = read_candidate_near[i] && read_distance[i] <= read_history;
     end
   end
 

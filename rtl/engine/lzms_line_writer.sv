@@ -68,6 +68,27 @@ module lzms_line_writer (
   assign reserve_end  = write_next && head_first;
   assign pop          = pending;
 
+  // The head stays in place from the write decision to the end of the write,
+  // so the write cycle works from a copy of its fields. That keeps the queue's
+  // read select out of the frame count and the block entry.
+  logic [4:0] written_bytes;
+  logic       written_first;
+  logic       written_frame;
+  logic       written_last;
+  logic       written_enable;
+  logic       written_history;
+
+  always_ff @(posedge clk) begin
+    if (write_next) begin
+      written_bytes   <= head_bytes;
+      written_first   <= head_first;
+      written_frame   <= head_frame;
+      written_last    <= head_last;
+      written_enable  <= head_enable;
+      written_history <= head_history;
+    end
+  end
+
   // history start of a new block
   logic        frame_start;
   logic        protocol_error;
@@ -75,30 +96,33 @@ module lzms_line_writer (
   logic [12:0] history_base;
   logic        reset_repeats;
   logic        tiny;
-  logic [12:0] count_base;
   logic [13:0] count_sum;
+  logic [12:0] count_next;
 
-  assign frame_start     = head_frame || !seen_block;
+  assign frame_start     = written_frame || !seen_block;
   assign protocol_error  = !frame_start && ended_partial;
   assign history_restart = frame_start || protocol_error;
-  assign history_base    = (history_restart || head_history) ? 13'd0 : frame_count;
+  assign history_base    = (history_restart || written_history) ? 13'd0 : frame_count;
   assign reset_repeats   = frame_start || pending_reset;
-  assign tiny            = head_last && head_bytes < 5'd4;
+  assign tiny            = written_last && written_bytes < 5'd4;
 
-  assign count_base = (head_first && history_restart) ? 13'd0 : frame_count;
-  assign count_sum  = {1'b0, count_base} + 14'(head_bytes);
+  // a restart counts the line alone, which is below the limit, so the restart
+  // only selects the result
+  assign count_sum  = {1'b0, frame_count} + 14'(written_bytes);
+  assign count_next = (written_first && history_restart) ? 13'(written_bytes)
+                    : count_sum > 14'(MAX_OFFSET) ? MAX_OFFSET : count_sum[12:0];
 
   // block queue
-  assign block_push          = pending && head_first;
+  assign block_push          = pending && written_first;
   assign block_start_line    = line;
   assign block_history_key   = history_base - {line[8:0], 4'd0};
-  assign block_enable        = head_enable;
+  assign block_enable        = written_enable;
   assign block_reset_repeats = reset_repeats;
   assign block_tiny          = tiny;
-  assign block_tiny_bytes    = head_bytes[1:0];
-  assign block_end_write     = pending && head_last;
+  assign block_tiny_bytes    = written_bytes[1:0];
+  assign block_end_write     = pending && written_last;
   assign block_end_line      = line[3:0];
-  assign block_end_bytes     = head_bytes;
+  assign block_end_bytes     = written_bytes;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -112,16 +136,41 @@ module lzms_line_writer (
       pending <= write_next;
       if (pending) begin
         line        <= line + 12'd1;
-        frame_count <= count_sum > 14'(MAX_OFFSET) ? MAX_OFFSET : count_sum[12:0];
-        if (head_first) begin
+        frame_count <= count_next;
+        if (written_first) begin
           seen_block    <= 1'b1;
           pending_reset <= tiny && reset_repeats;
         end
-        if (head_last) begin
-          ended_partial <= head_bytes != 5'd16;
+        if (written_last) begin
+          ended_partial <= written_bytes != 5'd16;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Registers may start in any state, so nothing is judged until the reset
+  // has been applied once.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen && pending) begin
+      assert (head_valid && {written_bytes, written_first, written_frame, written_last, written_enable,
+                             written_history} == {head_bytes, head_first, head_frame, head_last,
+                                                  head_enable, head_history})
+        else $error("line writer: the queue head changed during its write");
+    end
+  end
+`endif
 
 endmodule

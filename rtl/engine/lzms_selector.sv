@@ -152,7 +152,17 @@ module lzms_selector (
   logic [15:0] block_end;
   logic [15:0] next_start;
 
-  assign target     = window_position[0] + 16'(window_length[0]);
+  // The line part of the target only takes the carry of the byte part (0, 1
+  // or 2), so its increments are formed beside the byte sum and selected.
+  logic [5:0]  target_low;
+  logic [11:0] target_line;
+
+  assign target_low  = 6'(window_position[0][3:0]) + 6'(window_length[0]);
+  assign target_line = ({12{target_low[5:4] == 2'd0}} & window_position[0][15:4])
+                     | ({12{target_low[5:4] == 2'd1}} & (window_position[0][15:4] + 12'd1))
+                     | ({12{target_low[5]}} & (window_position[0][15:4] + 12'd2));
+
+  assign target     = {target_line, target_low[3:0]};
   assign stays      = 6'(window_length[0]) + 6'd4 <= 6'(window_remaining[0]);
   assign block_end  = window_position[0] + 16'(window_remaining[0]) - 16'd1;
   assign next_start = {block_end[15:4] + 12'd1, 4'd0};
@@ -361,8 +371,22 @@ module lzms_selector (
   end
 
 `ifndef SYNTHESIS
+  // Registers may start in any state, so nothing is judged until the reset
+  // has been applied once.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(incoming_valid && !restart && base_valid == 3'b111))
         else $error("selector window overflow");
       assert (!(mode == MODE_RUN && window_valid[0] && window_position[0] != commit))

@@ -60,6 +60,20 @@ module lzms_sequence_queue (
 
   assign pop = ready && count != 4'd0;
 
+  // credits after the pop, then the reserves, which come late and only select
+  logic [3:0] credits_popped;
+  logic [3:0] credits_next;
+
+  assign credits_popped = credits_used - 4'(pop);
+
+  always_comb begin
+    case ({reserve_end, reserve_match})
+      2'b00:   credits_next = credits_popped;
+      2'b11:   credits_next = credits_popped + 4'd2;
+      default: credits_next = credits_popped + 4'd1;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
@@ -75,7 +89,7 @@ module lzms_sequence_queue (
         read_pointer <= read_pointer + 3'd1;
       end
       count        <= count + 4'(emit_valid) - 4'(pop);
-      credits_used <= credits_used + 4'(reserve_end) + 4'(reserve_match) - 4'(pop);
+      credits_used <= credits_next;
       out_valid    <= pop;
     end
   end
@@ -88,8 +102,22 @@ module lzms_sequence_queue (
   end
 
 `ifndef SYNTHESIS
+  // Registers may start in any state, so nothing is judged until the reset
+  // has been applied once.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(emit_valid && count == 4'(DEPTH)))
         else $error("sequence queue overflow");
       assert (credits_used <= 4'(DEPTH))

@@ -1,8 +1,10 @@
 // The window, 512 lines in four copies with even lines in bank 0 and odd lines
 // in bank 1. A read port reads the line of its address and the next one and
-// rotates them to the address, and the comparator right behind it turns the
-// bytes into a match length, so only lengths leave the window. During an
-// extension, copy 2 reads the candidate and copy 3 the current bytes.
+// rotates them to the address, and the comparator right behind it marks the
+// equal leading bytes up to the block end, so only those flags leave the
+// window and the scorer turns them into lengths. During an extension, copy 2
+// reads the candidate and copy 3 the current bytes, and their compare leaves
+// as a length.
 module lzms_window #(
   parameter int COMPARE_BYTES = 16
 ) (
@@ -22,9 +24,13 @@ module lzms_window #(
   // bytes at the issued position, in the address cycle
   input  logic [8*COMPARE_BYTES-1:0] current_bytes,
 
-  // match lengths, in the cycle after the read
-  output logic [3:0][4:0]            length,
-  output logic [4:0]                 extend_length
+  // bytes from the position to its block end, in the read cycle
+  input  logic [4:0]                 remaining,
+
+  // in the cycle after the read: leading[copy][k] is set when bytes 0 to k
+  // of the candidate equal the current bytes and lie in the block
+  output logic [3:0][COMPARE_BYTES-1:0] leading,
+  output logic [4:0]                    extend_length
 );
 
   // address registers
@@ -144,22 +150,29 @@ module lzms_window #(
   );
 
   // read cycle registers
-  logic [3:0][4:0]            read_rotation;
-  logic [8*COMPARE_BYTES-1:0] read_current;
+  // The rotation drives every byte of its rotator, so it is held once for each
+  // byte group to keep the select off a long buffer tree.
+  localparam int GROUPS = 8;
+
+  logic [3:0][GROUPS-1:0][4:0] read_rotation;
+  logic [8*COMPARE_BYTES-1:0]  read_current;
 
   always_ff @(posedge clk) begin
-    read_rotation <= rotation;
-    read_current  <= current_bytes;
+    for (int copy = 0; copy < 4; copy++) begin
+      read_rotation[copy] <= {GROUPS{rotation[copy]}};
+    end
+    read_current <= current_bytes;
   end
 
   // rotators and comparators
   logic [3:0][8*COMPARE_BYTES-1:0] candidate;
-  logic [3:0][4:0]                 length_next;
+  logic [3:0][COMPARE_BYTES-1:0]   leading_next;
   logic [4:0]                      extend_length_next;
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_port
     lzms_byte_rotator #(
-      .BYTES (COMPARE_BYTES)
+      .BYTES  (COMPARE_BYTES),
+      .GROUPS (GROUPS)
     ) u_rotator (
       .window_bytes ({read_data[copy][1], read_data[copy][0]}),
       .offset       (read_rotation[copy]),
@@ -171,7 +184,8 @@ module lzms_window #(
     ) u_compare (
       .candidate (candidate[copy]),
       .current   (read_current),
-      .length    (length_next[copy])
+      .leading   (leading_next[copy]),
+      .length    ()
     );
   end
 
@@ -180,11 +194,23 @@ module lzms_window #(
   ) u_extend_compare (
     .candidate (candidate[2]),
     .current   (candidate[3]),
+    .leading   (),
     .length    (extend_length_next)
   );
 
+  // bytes inside the block
+  logic [COMPARE_BYTES-1:0] in_block;
+
+  always_comb begin
+    for (int k = 0; k < COMPARE_BYTES; k++) begin
+      in_block[k] = 5'(k) < remaining;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    length        <= length_next;
+    for (int copy = 0; copy < 4; copy++) begin
+      leading[copy] <= leading_next[copy] & in_block;
+    end
     extend_length <= extend_length_next;
   end
 
