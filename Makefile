@@ -39,6 +39,6 @@ early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 
 # the continuous-integration run: see the README
-ci: model-test bench mutants engine-place-global engine-place engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
+ci: model-test bench mutants xcheck xcheck-fault engine-place-global engine-place engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
 
 test: ci

@@ -4,6 +4,14 @@ set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $results $reports
 
+# options of the layout tool's own, by step; none unless the tool layer names them
+proc tool_options {step} {
+  return {}
+}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}
+
 # settings: KEY = value lines under [stage] headers
 proc read_settings {file sections} {
   global cfg
@@ -25,27 +33,52 @@ proc read_settings {file sections} {
   close $handle
 }
 
+# With FLOW_FAST_LIBS set, the session has a slow and a fast corner.
 proc load_views {} {
   read_lef $::env(FLOW_TECH_LEF)
   foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+  if {[info exists ::env(FLOW_FAST_LIBS)]} {
+    define_corners slow fast
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIBS) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib $::env(FLOW_LIBS) {
+      read_liberty $lib
+    }
   }
 }
 
-proc load_constraints {} {
+# Behind the tree the SDC is read with clock_tree_built set, so that port
+# budgets count from the registers' mean clock arrival. The parasitics come
+# first: the register nearest the mean is chosen as the SDC is read, and
+# chosen on bare pins it can lie 40 ps off the mean that sign-off finds.
+proc load_constraints {{tree_built 0} {parasitics {}}} {
   set ::env(SIGNOFF_MODE) func
-  read_sdc $::env(FLOW_SDC)
   source $::env(FLOW_SET_RC)
+  if {$tree_built && [info exists ::cfg(CTS_WIRE_LAYER)]} {
+    set_wire_rc -clock -layer $::cfg(CTS_WIRE_LAYER)
+  }
   set_dont_use $::env(FLOW_DONT_USE)
+  if {$parasitics ne ""} {
+    {*}$parasitics
+  }
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(FLOW_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
-proc load_checkpoint {stage} {
+proc load_checkpoint {stage {tree_built 0} {parasitics {}}} {
   load_views
   read_db $::results/$stage.odb
-  load_constraints
+  load_constraints $tree_built $parasitics
 }
 
 proc save_checkpoint {stage} {
@@ -62,6 +95,7 @@ proc report_cells {file} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
       dict incr counts macros
       continue
@@ -160,4 +194,68 @@ proc report_fanout_tree {port file} {
     incr level
   }
   close $handle
+}
+
+# worst hold slack and the worst hold paths by endpoint
+proc report_hold {file count} {
+  set handle [open $file w]
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts $handle [format "worst hold slack %.1f ps, tns %.1f ps" \
+    $worst [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  puts $handle [format "%-10s %-60s %s" slack_ps startpoint endpoint]
+  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    puts $handle [format "%-10.1f %-60s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $handle
+}
+
+# insertion delay and skew at the registers, and the macros' clock arrival
+proc report_clock_tree {file {macro_pins {}}} {
+  set handle [open $file w]
+  set commands {{report_clock_latency -digits 1} {report_clock_skew -digits 1} {report_clock_skew -hold -digits 1}}
+  foreach pin $macro_pins {
+    foreach scene [sta::scenes] {
+      lappend commands [list report_arrival -scene [$scene name] -digits 1 [get_pins $pin]]
+    }
+  }
+  foreach command $commands {
+    with_output_to_variable text $command
+    if {[lindex $command 0] eq "report_arrival"} {
+      puts $handle "[get_full_name [lindex $command end]] ([lindex $command 2]): [join [split [string trim $text] \n] {, }]"
+    } else {
+      puts $handle [string trim $text]
+    }
+  }
+  close $handle
+}
+
+# clock pins of the macros, from master:pin pairs
+proc macro_clock_pins {pairs} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pair $pairs {
+      lassign [split $pair :] pin_master pin
+      if {$master eq $pin_master} {
+        lappend pins "[$inst getName]/$pin"
+      }
+    }
+  }
+  return $pins
+}
+
+# What the repairs behind the tree see beyond the SDC: the scan enable free
+# of case analysis so that shift paths get hold repair, and more hold margin
+# at the macros' clock pins.
+# The scan enable's setup is left out: it switches only in shift, at 10 ns,
+# and timed at the functional period its tree would only grow.
+proc repair_constraints {} {
+  global cfg
+  unset_case_analysis [get_ports $cfg(FREE_PORTS)]
+  set_false_path -setup -from [get_ports $cfg(FREE_PORTS)]
+  set pins [macro_clock_pins $cfg(MACRO_CLOCK_PINS)]
+  if {[llength $pins]} {
+    set_clock_uncertainty -hold $cfg(MACRO_HOLD_UNCERTAINTY) [get_pins $pins]
+  }
 }

@@ -50,6 +50,37 @@ define draw_picture
 	  || { tail -20 $(2).log; exit 1; }
 endef
 
+# GDS of a routed DEF, by KLayout; LEF paths are absolute, since KLayout
+# takes relative ones from the DEF's folder
+# $(1) DEF, $(2) top, $(3) further LEF, $(4) further GDS, $(5) GDS
+KLAYOUT ?= klayout
+define stream_gds
+	$(KLAYOUT) -b -r $(FLOW_DIR)/stream_gds.py -rd tech=$(KLAYOUT_TECH) -rd def_file=$(1) \
+	  -rd lefs='$(abspath $(TECH_LEF) $(SC_LEFS) $(3))' -rd gds_files='$(SC_GDS) $(4)' -rd top=$(2) \
+	  -rd blackboxes='$(BLACKBOX_MACROS)' -rd out=$(5) > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
+endef
+
+# congestion map of a level's global route
+# $(1) level folder, $(2) further LEF, $(3) PNG, $(4) environment, $(5) layers
+define draw_congestion
+	$(call run_layout,$(FLOW_DIR)/guides.tcl,$(1)/logs/5_1_grt_guides.log,$(4) FLOW_GUIDES=$(1)/reports/5_1_grt.guide)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/congestion_map.py --def $(1)/results/5_1_grt.def \
+	  --guides $(1)/reports/5_1_grt.guide --tech-lef $(TECH_LEF) --lef $(2) --layers $(5) \
+	  --report $(1)/reports/5_1_grt_congestion.txt $(3)
+endef
+
+# a stage from the tree on: its stamp and its run
+# $(1) level folder, $(2) stage, $(3) input checkpoint, $(4) script,
+# $(5) settings, $(6) their sections, $(7) name of the list of further files,
+# $(8) name of the list of further words, $(9) name of the environment
+define layout_stage
+$(1)/stamps/$(2).sha: $(1)/results/$(3).odb FORCE
+	$$(call content_stamp,$$@,$$< $$($(7)) $(4),$(5),$(6),$$($(8)))
+
+$(1)/results/$(2).odb: $(1)/stamps/$(2).sha
+	$$(call run_layout,$(4),$(1)/logs/$(2).log,$$($(9)))
+endef
+
 # ---------------------------------------------------------------------------
 # lzms_engine
 
@@ -77,7 +108,7 @@ $(ENGINE)/synth/ref.v: $(ENGINE)/stamps/1_synth.sha
 $(ENGINE)/logs/equivalence.log: $(ENGINE_NETLIST) $(ENGINE)/synth/ref.v
 	$(call run_equivalence,$(ENGINE),lzms_engine,$(ENGINE_MACRO_LIBS),clk)
 
-ENGINE_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(ENGINE_SDC)
+ENGINE_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(ENGINE_SDC) $(LAYOUT_OPTIONS)
 
 $(ENGINE)/stamps/2_floorplan.sha: $(ENGINE_NETLIST) FORCE
 	$(call content_stamp,$@,$< $(ENGINE_STAGE_SCRIPTS) $(FLOW_DIR)/lzms_engine_floorplan.tcl $(FLOW_DIR)/lzms_engine_grid.tcl,$(ENGINE_CFG),floorplan grid scan,$(ENGINE_VIEWS))
@@ -111,18 +142,44 @@ $(ENGINE)/reports/check_floorplan.txt: $(ENGINE)/results/3_3_place_detail.odb $(
 	@mv $@.new $@
 	@cat $@
 
-# views for the top: the LEF with the slow corner's session, Liberty by corner
+# clock tree, routing and fill, at the slow and fast corners
+ENGINE_CORNER_ENV = $(ENGINE_ENV) FLOW_FAST_LIBS='$(FF_LIB_FILES) $(ENGINE_MACRO_LIBS)'
+ENGINE_CORNER_VIEWS = $(ENGINE_VIEWS) $(FF_LIB_FILES)
+$(eval $(call layout_stage,$(ENGINE),4_cts,3_3_place_detail,$(FLOW_DIR)/cts.tcl,$(ENGINE_CFG),cts repair,ENGINE_STAGE_SCRIPTS,ENGINE_CORNER_VIEWS,ENGINE_CORNER_ENV))
+$(eval $(call layout_stage,$(ENGINE),5_1_grt,4_cts,$(FLOW_DIR)/global_route.tcl,$(ENGINE_CFG),grid cts repair route,ENGINE_STAGE_SCRIPTS,ENGINE_CORNER_VIEWS,ENGINE_CORNER_ENV))
+$(eval $(call layout_stage,$(ENGINE),5_2_route,5_1_grt,$(FLOW_DIR)/detailed_route.tcl,$(ENGINE_CFG),grid route,ENGINE_STAGE_SCRIPTS,ENGINE_CORNER_VIEWS,ENGINE_CORNER_ENV))
+$(eval $(call layout_stage,$(ENGINE),5_3_repair,5_2_route,$(FLOW_DIR)/route_repair.tcl,$(ENGINE_CFG),grid cts repair route,ENGINE_REPAIR_FILES,ENGINE_CORNER_VIEWS,ENGINE_CORNER_ENV))
+$(eval $(call layout_stage,$(ENGINE),6_final,5_3_repair,$(FLOW_DIR)/final.tcl,$(ENGINE_CFG),route,ENGINE_STAGE_SCRIPTS,ENGINE_CORNER_VIEWS,ENGINE_CORNER_ENV))
+ENGINE_REPAIR_FILES = $(ENGINE_STAGE_SCRIPTS) $(ENGINE)/results/5_2_route_SS.spef
+$(ENGINE)/stamps/5_3_repair.sha: $(ENGINE)/results/5_2_route_SS.spef
+
+# parasitics and timing of a routed stage, one corner a session
+$(ENGINE)/results/6_final_%.spef: $(ENGINE)/results/6_final.odb $(FLOW_DIR)/extract.tcl
+	$(call run_layout,$(FLOW_DIR)/extract.tcl,$(ENGINE)/logs/6_extract_$*.log,$(ENGINE_ENV) \
+	  FLOW_LIBS='$($*_LIB_FILES) $(ENGINE_MACRO_LIBS)' FLOW_VIEW_CORNER=$* FLOW_RCX_RULES=$(RCX_RULES) FLOW_EXTRACT_STAGE=6_final)
+
+$(ENGINE)/results/5_2_route_SS.spef: $(ENGINE)/results/5_2_route.odb $(FLOW_DIR)/extract.tcl
+	$(call run_layout,$(FLOW_DIR)/extract.tcl,$(ENGINE)/logs/5_2_extract_SS.log,$(ENGINE_ENV) \
+	  FLOW_VIEW_CORNER=SS FLOW_RCX_RULES=$(RCX_RULES) FLOW_EXTRACT_STAGE=5_2_route)
+
+# views for the top: the LEF, netlist and SDC with the slow corner's session,
+# Liberty by corner
 ENGINE_VIEWS_DIR := $(ENGINE)/views
 ENGINE_VIEW_CORNERS := SS FF TT
 ENGINE_VIEW_LIBS := $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE_VIEWS_DIR)/lzms_engine_$(corner).lib)
+ENGINE_SPEFS := $(foreach corner,$(ENGINE_VIEW_CORNERS),$(ENGINE)/results/6_final_$(corner).spef)
 ENGINE_LEF := $(ENGINE_VIEWS_DIR)/lzms_engine.lef
+ENGINE_GDS := $(ENGINE)/results/6_final.gds
 
-$(ENGINE_VIEWS_DIR)/lzms_engine_%.lib: $(ENGINE)/results/3_3_place_detail.odb $(FLOW_DIR)/abstract.tcl
-	$(call run_layout,$(FLOW_DIR)/abstract.tcl,$(ENGINE)/logs/4_views_$*.log,$(call layout_env,$(ENGINE),lzms_engine,$(ENGINE_CFG),$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_MACRO_LEFS),$(ENGINE_MACRO_LIBS)) \
-	  FLOW_LIBS='$($*_LIB_FILES) $(ENGINE_MACRO_LIBS)' FLOW_VIEW_CORNER=$* FLOW_VIEW_STAGE=3_3_place_detail \
+$(ENGINE_VIEWS_DIR)/lzms_engine_%.lib: $(ENGINE)/results/6_final_%.spef $(FLOW_DIR)/abstract.tcl
+	$(call run_layout,$(FLOW_DIR)/abstract.tcl,$(ENGINE)/logs/7_views_$*.log,$(ENGINE_ENV) \
+	  FLOW_LIBS='$($*_LIB_FILES) $(ENGINE_MACRO_LIBS)' FLOW_VIEW_CORNER=$* \
 	  FLOW_VIEWS=$(ENGINE_VIEWS_DIR) FLOW_VIEW_LEF=$(if $(filter SS,$*),1,0))
 
 $(ENGINE_LEF): $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib
+
+$(ENGINE_GDS): $(ENGINE)/results/6_final.odb $(FLOW_DIR)/stream_gds.py
+	$(call stream_gds,$(ENGINE)/results/6_final.def,lzms_engine,$(ENGINE_MACRO_LEFS),,$@)
 
 # The check must fail on a DEF with one pin moved to the north edge.
 $(ENGINE)/reports/check_floorplan_fault.txt: $(ENGINE)/results/3_3_place_detail.odb $(PROJECT_ROOT)/scripts/check_floorplan.py $(PROJECT_ROOT)/tests/floorplan/move_pin_north.py
@@ -140,6 +197,12 @@ $(ENGINE)/reports/2_floorplan.png: $(ENGINE)/results/2_floorplan.odb $(FLOW_DIR)
 $(ENGINE)/reports/3_3_place_detail.png: $(ENGINE)/results/3_3_place_detail.odb $(FLOW_DIR)/picture.tcl
 	$(call draw_picture,$(ENGINE)/results/3_3_place_detail.def,$@,$(ENGINE_MACRO_LEFS),0.2)
 
+$(ENGINE)/reports/6_final.png: $(ENGINE)/results/6_final.odb $(FLOW_DIR)/picture.tcl
+	$(call draw_picture,$(ENGINE)/results/6_final.def,$@,$(ENGINE_MACRO_LEFS),0.2)
+
+$(ENGINE)/reports/5_1_grt_congestion.png: $(ENGINE)/results/5_1_grt.odb $(PROJECT_ROOT)/scripts/congestion_map.py
+	$(call draw_congestion,$(ENGINE),$(ENGINE_MACRO_LEFS),$@,$(ENGINE_ENV),M2 M3 M4 M5 M6)
+
 engine-synth: $(ENGINE_NETLIST)
 engine-equivalence: $(ENGINE)/logs/equivalence.log
 engine-floorplan: $(ENGINE)/results/2_floorplan.odb
@@ -148,10 +211,19 @@ engine-resize: $(ENGINE)/results/3_2_resize.odb
 engine-place: $(ENGINE)/results/3_3_place_detail.odb
 engine-check-floorplan: $(ENGINE)/reports/check_floorplan.txt
 engine-check-floorplan-fault: $(ENGINE)/reports/check_floorplan_fault.txt
+engine-cts: $(ENGINE)/results/4_cts.odb
+engine-global-route: $(ENGINE)/results/5_1_grt.odb
+engine-route: $(ENGINE)/results/5_2_route.odb
+engine-final: $(ENGINE)/results/6_final.odb
+engine-spef: $(ENGINE_SPEFS)
+engine-gds: $(ENGINE_GDS)
 engine-views: $(ENGINE_LEF) $(ENGINE_VIEW_LIBS)
-engine-pictures: $(ENGINE)/reports/2_floorplan.png $(ENGINE)/reports/3_3_place_detail.png
+engine-pictures: $(ENGINE)/reports/2_floorplan.png $(ENGINE)/reports/3_3_place_detail.png \
+  $(ENGINE)/reports/6_final.png $(ENGINE)/reports/5_1_grt_congestion.png
+engine-all: engine-gds engine-views engine-spef engine-pictures
 
-.PHONY: FORCE engine-synth engine-equivalence engine-floorplan engine-place-global engine-resize engine-place engine-check-floorplan engine-check-floorplan-fault engine-views engine-pictures
+.PHONY: FORCE engine-synth engine-equivalence engine-floorplan engine-place-global engine-resize engine-place engine-check-floorplan engine-check-floorplan-fault engine-views engine-pictures \
+  engine-cts engine-global-route engine-route engine-final engine-spef engine-gds engine-all
 FORCE:
 
 # ---------------------------------------------------------------------------
@@ -168,7 +240,7 @@ TOP_MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(ENGINE_LEF)
 TOP_NETLIST := $(TOP)/synth/synth.v
 TOP_ENV = $(call layout_env,$(TOP),lzms_top,$(TOP_CFG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
 TOP_VIEWS = $(SS_LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS)
-TOP_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(TOP_SDC)
+TOP_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(TOP_SDC) $(LAYOUT_OPTIONS)
 
 $(TOP)/stamps/1_synth.sha: $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib FORCE
 	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(TOP_MACRO_LIBS) $(PROJECT_ROOT)/tools/synth.tcl,$(TOP_CFG),,$(SS_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(TOP_INCLUDES))
@@ -206,6 +278,42 @@ $(TOP)/stamps/3_3_place_detail.sha: $(TOP)/results/3_2_resize.odb FORCE
 $(TOP)/results/3_3_place_detail.odb: $(TOP)/stamps/3_3_place_detail.sha
 	$(call run_layout,$(FLOW_DIR)/place_detail.tcl,$(TOP)/logs/3_3_place_detail.log,$(TOP_ENV))
 
+# clock tree, routing and fill, at the slow and fast corners
+TOP_FAST_LIBS := $(FF_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engine_FF.lib
+TOP_CORNER_ENV = $(TOP_ENV) FLOW_FAST_LIBS='$(TOP_FAST_LIBS)'
+TOP_CORNER_FILES = $(TOP_STAGE_SCRIPTS) $(TOP_MACRO_LIBS) $(TOP_FAST_LIBS) $(ENGINE_LEF)
+TOP_CORNER_VIEWS = $(TOP_VIEWS)
+$(eval $(call layout_stage,$(TOP),4_cts,3_3_place_detail,$(FLOW_DIR)/cts.tcl,$(TOP_CFG),cts repair,TOP_CORNER_FILES,TOP_CORNER_VIEWS,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP),5_1_grt,4_cts,$(FLOW_DIR)/global_route.tcl,$(TOP_CFG),grid cts repair route,TOP_CORNER_FILES,TOP_CORNER_VIEWS,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP),5_2_route,5_1_grt,$(FLOW_DIR)/detailed_route.tcl,$(TOP_CFG),grid route,TOP_CORNER_FILES,TOP_CORNER_VIEWS,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP),5_3_repair,5_2_route,$(FLOW_DIR)/route_repair.tcl,$(TOP_CFG),grid cts repair route,TOP_REPAIR_FILES,TOP_CORNER_VIEWS,TOP_CORNER_ENV))
+$(eval $(call layout_stage,$(TOP),6_final,5_3_repair,$(FLOW_DIR)/final.tcl,$(TOP_CFG),route,TOP_CORNER_FILES,TOP_CORNER_VIEWS,TOP_CORNER_ENV))
+TOP_REPAIR_FILES = $(TOP_CORNER_FILES) $(TOP)/results/5_2_route_SS.spef
+$(TOP)/stamps/5_3_repair.sha: $(TOP)/results/5_2_route_SS.spef
+$(TOP)/stamps/4_cts.sha: $(ENGINE_VIEW_LIBS)
+
+# parasitics and timing of the final layout, one corner a session
+TOP_SPEFS := $(foreach corner,$(ENGINE_VIEW_CORNERS),$(TOP)/results/6_final_$(corner).spef)
+$(TOP)/results/6_final_%.spef: $(TOP)/results/6_final.odb $(ENGINE_VIEWS_DIR)/lzms_engine_%.lib $(FLOW_DIR)/extract.tcl
+	$(call run_layout,$(FLOW_DIR)/extract.tcl,$(TOP)/logs/6_extract_$*.log,$(TOP_ENV) \
+	  FLOW_LIBS='$($*_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engine_$*.lib' \
+	  FLOW_VIEW_CORNER=$* FLOW_RCX_RULES=$(RCX_RULES) FLOW_EXTRACT_STAGE=6_final)
+
+$(TOP)/results/5_2_route_SS.spef: $(TOP)/results/5_2_route.odb $(FLOW_DIR)/extract.tcl
+	$(call run_layout,$(FLOW_DIR)/extract.tcl,$(TOP)/logs/5_2_extract_SS.log,$(TOP_ENV) \
+	  FLOW_VIEW_CORNER=SS FLOW_RCX_RULES=$(RCX_RULES) FLOW_EXTRACT_STAGE=5_2_route)
+
+# the engine's GDS enters as a hardened block
+TOP_GDS := $(TOP)/results/6_final.gds
+$(TOP_GDS): $(TOP)/results/6_final.odb $(ENGINE_GDS) $(FLOW_DIR)/stream_gds.py
+	$(call stream_gds,$(TOP)/results/6_final.def,lzms_top,$(TOP_MACRO_LEFS),$(ENGINE_GDS),$@)
+
+$(TOP)/reports/6_final.png: $(TOP)/results/6_final.odb $(FLOW_DIR)/picture.tcl
+	$(call draw_picture,$(TOP)/results/6_final.def,$@,$(TOP_MACRO_LEFS),0.5)
+
+$(TOP)/reports/5_1_grt_congestion.png: $(TOP)/results/5_1_grt.odb $(PROJECT_ROOT)/scripts/congestion_map.py
+	$(call draw_congestion,$(TOP),$(TOP_MACRO_LEFS),$@,$(TOP_ENV),M2 M3 M4 M5 M6 M7)
+
 $(TOP)/reports/2_floorplan.png: $(TOP)/results/2_floorplan.odb $(FLOW_DIR)/picture.tcl
 	$(call draw_picture,$(TOP)/results/2_floorplan.def,$@,$(TOP_MACRO_LEFS),0.5)
 
@@ -218,6 +326,15 @@ top-floorplan: $(TOP)/results/2_floorplan.odb
 top-place-global: $(TOP)/results/3_1_place_global.odb
 top-resize: $(TOP)/results/3_2_resize.odb
 top-place: $(TOP)/results/3_3_place_detail.odb
-top-pictures: $(TOP)/reports/2_floorplan.png $(TOP)/reports/3_3_place_detail.png
+top-cts: $(TOP)/results/4_cts.odb
+top-global-route: $(TOP)/results/5_1_grt.odb
+top-route: $(TOP)/results/5_2_route.odb
+top-final: $(TOP)/results/6_final.odb
+top-spef: $(TOP_SPEFS)
+top-gds: $(TOP_GDS)
+top-pictures: $(TOP)/reports/2_floorplan.png $(TOP)/reports/3_3_place_detail.png \
+  $(TOP)/reports/6_final.png $(TOP)/reports/5_1_grt_congestion.png
+top-all: top-gds top-spef top-pictures
 
-.PHONY: top-synth top-equivalence top-floorplan top-place-global top-resize top-place top-pictures
+.PHONY: top-synth top-equivalence top-floorplan top-place-global top-resize top-place top-pictures \
+  top-cts top-global-route top-route top-final top-spef top-gds top-all

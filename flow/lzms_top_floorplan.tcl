@@ -36,13 +36,27 @@ foreach index [lsort -integer [dict keys $engines]] {
 set strip_top [expr {$core_uy - $engine_height}]
 puts [format "logic strip %.2f um tall (planned %s)" [expr {$strip_top - $core_ly}] $cfg(STRIP_HEIGHT)]
 
+# channels: their rows are taken out, so that every cell stays in the strip
+# and the channels carry only the engines' pin wiring. Left open, the placer
+# filled the channel under the north pins with the APB side and overflowed
+# M4 there at global route. The north pins' buffers would also settle at the
+# top of a channel and draw the pins' wires along the die's edge to it: over
+# the engines only M7 is free, and it runs north to south.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set rows_from [expr {round(($strip_top - $cfg(MACRO_HALO)) * $dbu)}]
+foreach row [[ord::get_db_block] getRows] {
+  if {[[$row getBBox] yMin] >= $rows_from} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # staging buffers: below each engine's pin corner, pins turned west to the
 # logic that runs up the engine's channel
 set staging [find_macros_by_index $cfg(BUFFER_MASTER) $cfg(STAGING_PATTERN) {} 1]
 foreach index [lsort -integer [dict keys $staging]] {
   set inst [dict get $staging $index]
   lassign [macro_size $inst] buffer_width buffer_height
-  set y [expr {$strip_top - 2 * $cfg(MACRO_HALO) - $buffer_height}]
+  set y [expr {$strip_top - $cfg(STAGING_GAP) - $buffer_height}]
   place_macro_at $inst $engine_x($index) $y R0
 }
 

@@ -38,16 +38,17 @@ foreach name $order {
   lappend south $name
 }
 
-# North edge: clocks, reset, APB and scan over the channel west of one engine,
-# from where they run down the channel to the strip
-set engine [dict get $engines $cfg(NORTH_PIN_CHANNEL)]
-set channel_ux [expr {[[$engine getBBox] xMin] / double($dbu)}]
-set channel_lx [expr {$channel_ux - $cfg(ENGINE_CHANNEL)}]
+# North edge: clocks, reset, APB and scan on M7, spread over a span centred
+# on one engine. The engines block M1 to M6, so each wire comes straight down
+# over the engine on M7 and reaches the strip away from the channels.
+set box [[dict get $engines $cfg(NORTH_PIN_ENGINE)] getBBox]
+set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 set north {}
 foreach port [[ord::get_db_block] getBTerms] {
   set name [$port getName]
   if {[$port getSigType] in {POWER GROUND} || $name in $order} continue
   lappend north $name
 }
-set_io_pin_constraint -pin_names $north -region top:[format %.3f $channel_lx]-[format %.3f $channel_ux]
-place_pins -hor_layers $cfg(IO_PLACER_H) -ver_layers $cfg(NORTH_PIN_LAYERS) -min_distance 1 -min_distance_in_tracks
+set span [format %.3f-%.3f [expr {$middle - $cfg(NORTH_PIN_SPAN) / 2.0}] [expr {$middle + $cfg(NORTH_PIN_SPAN) / 2.0}]]
+set_io_pin_constraint -pin_names $north -region top:$span
+place_pins -hor_layers $cfg(IO_PLACER_H) -ver_layers $cfg(NORTH_PIN_LAYERS) -min_distance $cfg(NORTH_PIN_DISTANCE)

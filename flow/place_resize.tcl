@@ -14,7 +14,7 @@ foreach port $cfg(CASE_PORTS) {
   insert_buffer -buffer_cell $cfg(CASE_PORT_BUFFER) -net [get_nets $port] \
     -buffer_name ${port}_input -net_name ${port}_input
 }
-repair_design -case_ports
+repair_design {*}[tool_options repair_design_case_ports]
 
 save_checkpoint 3_2_resize
 report_cells $reports/3_2_resize_cells.rpt

@@ -37,5 +37,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* S
 SITE          := asap7sc7p5t
 TAP_CELL      := TAPCELL_ASAP7_75t_L
 MAKE_TRACKS   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# layout: the cells' GDS and KLayout's technology with the GDS layer map
+SC_GDS        := $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# macros that the platform ships without layout
+BLACKBOX_MACROS := fakeram_.*|fakeregfile_.*
 SET_RC        := $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
