@@ -285,12 +285,14 @@ t         issue      reads the replay and block entries, forms the four read
                      a restart's first issue, then a line write, then the
                      search) and loads the window address registers
 t + 1     address    the address registers drive the eight macros; beside them
-                     the distances, history length, validity and offset codes,
+                     the distances, the block-end count and the offset codes,
                      and the current bytes from the line store and the fifth
                      rotator
-t + 2     read       macro data, 32-byte rotation, 16-byte compare, match length
-                     registered at the window; the offsets' bit lengths beside
-t + 3     score      lengths cut at the block's end, four scores, best of four,
+t + 2     read       macro data, 32-byte rotation (its select held once for
+                     each 4-byte group), 16-byte compare, and 16 leading-equal
+                     flags cut at the block's end registered at the window;
+                     the history check and the offsets' bit lengths beside
+t + 3     score      lengths from the flags, four scores, best of four,
                      written into the selector's window
 t + 4 on  decision   ``p`` is decided once ``p + 1`` and ``p + 2`` are in
                      (usually ``t + 6``): accept or defer and the repeat-offset
@@ -386,7 +388,9 @@ and 5,215 registers (engine RTL synthesis of 2026-12-20, slow corner, before
 scan). The plan's estimate of 26,000 cells and 3,600 flip-flops is corrected to
 these figures: the replay buffer (1,216 registers), the line store (1,024) and
 the queues hold more state than the plan counted, and the rotators and
-comparators less logic. ``COMPARE_BYTES`` stays at its largest value, 16, which
+comparators less logic. The copies of the rotation select and the other timing
+changes that followed placement brought the engine to 20,076 cells and 5,374
+registers (engine timing synthesis, commit ``7aa6ae1``). ``COMPARE_BYTES`` stays at its largest value, 16, which
 is nearest the estimate, and no logic is added to reach a size.
 
 Floorplan
