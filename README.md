@@ -9,26 +9,32 @@ times) sit under the top level `lzms_top`, which holds input staging, the
 sequence collector and the APB3 registers. It is built in ASAP7 at 850 MHz
 with 54 SRAM macros.
 
-![lzms_top placed](runs/lzms_top_placed.png)
+![lzms_top routed](runs/lzms_top_routed.png)
 
-The design is **not signed off**: it has reached detailed placement at both
-levels (run P1). Routing, the clock trees and the full sign-off run come next.
+The design is **not signed off**. Both levels are routed (run P2). The engine's
+last whole sign-off run passed every check but `record`, which waits for a
+recorded run; the top has not had a whole sign-off run yet. The open items
+are in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | bench, `3bbbcd1` |
-| throughput, whole blocks one engine at a time | recorded only | 1,098 MB/s (bench, bursts run) | bench, `3bbbcd1` |
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns, setup slack at least 0 | engine +1.3 ps, top +0.8 ps, placed, ideal clocks | P1, `7b334bc` |
-| APB clock | 10 ns | constrained, not yet timed after placement | |
-| hold at FF | slack at least 0 | not yet run | |
-| SLVT share of cells | at most 35% | engine 2.4%, top 6.0% (placed) | P1, `7b334bc` |
-| engine outline | 1:1.4, 46% utilization | 164.16 x 229.82 um, 44.1% placed | P1, `7b334bc` |
-| top outline | 2:1, channels at most 10 um | 698.81 x 349.41 um | P1, `7b334bc` |
-| engine cells (estimate 26,000) | ceiling 52,000 | 19,755 synthesized | P1, `7b334bc` |
+| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | bench, `7aa6ae1` |
+| throughput, whole blocks one engine at a time | recorded only | 1,098 MB/s (bench, bursts run) | bench, `7aa6ae1` |
+| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.176 ns | at least 0 | +116.4 ps, routed, extracted | P2 sign-off, `7aa6ae1` |
+| engine hold slack, every corner | at least 0 | +12.8 ps | P2 sign-off, `7aa6ae1` |
+| top's own setup slack at SS | at least 0 | +178.2 ps, routed (flow's report) | P2, `00f7afa` |
+| top's own hold slack at FF | at least 0 | +11.4 ps, routed (flow's report) | P2, `00f7afa` |
+| APB clock, 10 ns, 300 ps uncertainty | at least 0 | not reported apart from the core clock yet | |
+| engine static IR drop per rail | 0.6% | within 0.6% (sign-off ir PASS) | P2 sign-off, `7aa6ae1` |
+| top static IR drop per rail | 1.4% | not yet run | |
+| SLVT share of cells | at most 35% | engine 1.3%, top 2.4% (routed) | P2, `00f7afa` |
+| engine outline | 1:1.4, 46% utilization | 164.16 x 229.82 um, 44.8% routed | P2, `00f7afa` |
+| top outline | 2:1, channels at most 10 um | 698.81 x 349.41 um; west channel 10.014 um | P2, `00f7afa` |
+| engine cells (estimate 26,000) | ceiling 52,000 | 20,076 synthesized | P2, `7aa6ae1` |
 | top's own cells (estimate 12,000) | ceiling 24,000 | 11,899 synthesized | P1, `7b334bc` |
-| static IR drop per rail | 0.6% engine, 1.4% top | not yet run | |
+| engine power, workload | recorded | 98.0 mW (estimate: typical-only SRAM views) | P2 sign-off, `7aa6ae1` |
 
 ## Layout of the repository
 
@@ -62,6 +68,12 @@ levels, coverage and mutants, synthesis, floorplan, scan insertion and placement
 of the engine with the floorplan check (and that check on a bad input),
 equivalence of the synthesized netlists with the RTL at both levels, and
 `signoff run --early` on the placed engine and on the top's netlist.
+
+The project's own checks, beside the sign-off command: `make scan-shift`
+(a shift through every chain of the flat netlist), `make xcheck` (four-state
+reset check), `make flat-timing`, `make check-targets` (outline, channels, pin
+edges, SLVT share, IR budget) and `make checks-faults` (each of them on a bad
+input). Add `CHECK_STAGE=routed` for the routed netlists.
 
 Other targets: `make cases` (regenerate the bench's cases from the model),
 `make engine-place`, `make top-place`, `make engine-pictures top-pictures`.
