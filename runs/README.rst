@@ -15,9 +15,9 @@ P1       7b334bc    lzms_engine  detailed      0 (+1.3)   0        not run  not 
 P1       7b334bc    lzms_top     detailed      0 (+0.8)   0        not run  not run   --    2,416
                                  placement
 P2       7aa6ae1    lzms_engine  sign-off      0 (+116.4) 0        +12.8    2 gcells, 0     4,118
-                                 (routed)                            cleared
+                                 (routed)                          cleared
 P2       00f7afa    lzms_top     routed        0 (+178.2) 0        +11.4    1 gcell,  0     3,036
-                                                                            cleared
+                                                                   cleared
 ======== ========== ============ ============= ========== ======== ======== ========= ===== =========
 
 Records:
