@@ -26,7 +26,7 @@ DR3          The write-ahead counted from the search        high     Count from 
              largest offset.
 DR4          The kit's RAM models OR writes into the old    high     The project's own models of the three        every run passes over 8 KB through
              word and drive X when idle.                             macros, named in the sign-off                each engine; four-state reset check
-                                                                     configurations.                              (first full pass)
+                                                                     configurations.                              (``make xcheck``)
 DR5          The engine core has no room for taps, hold     high     ``COMPARE_BYTES`` is chosen first and the    utilization by the floorplan check
              buffers and growth: 46.9% to 49.5% at the               outline is set at RTL freeze from the        at placement and on the routed
              plan's outline.                                         routed cell area.                            engine
@@ -47,8 +47,8 @@ DR10         Frame and block limits compared 16-bit         medium   Saturating 
 DR11         The restart loop could not stay in the band,   low      Macros flipped so ``addr_in`` and ``clk``    placed-timing record of the loop's
              since ``rd_out`` and ``addr_in`` lie 80 um              face the band; rotator and comparator at     paths
              apart on each SRAM.                                     the ``rd_out`` end.
-DR12         The engine's IR analysis fed at every M6 pin   medium   The engine is fed only where the top's M7    IR runs at both levels (first full
-             misses the drop along M6 between M7 straps.             straps cross its M6 straps.                  pass)
+DR12         The engine's IR analysis fed at every M6 pin   medium   The engine is fed only where the top's M7    engine IR in run P2; the top's IR
+             misses the drop along M6 between M7 straps.             straps cross its M6 straps.                  is not run yet
 DR13         The limits set ``cells`` at twice the          medium   Not adopted: the sizes are estimates, the    cell counts against 26,000 and
              estimate, so the size check passes three                locked figure is a ceiling against runaway   12,000 in the run table
              times the estimate.                                     synthesis.
@@ -56,15 +56,16 @@ R1           Recovery from a partial line protected only    high     After the e
              the next block: a later block of the frame              restarts at the next block for every later   run ``blocks``
              could match across the gap with a wrong                 block of the frame.
              offset.
-R2           No rule made a search wait for the window      high     Rule W1: ``p`` issues only after the lines   bench runs with repeat offset 1 at
-             lines that overlap its own bytes, so a match            up to ``min(p + 15, E)`` are written.        a frame start (``blocks``), against
-             at distance 1 could read an old line.                                                                the model
+R2           No rule made a search wait for the window      high     Rule W1: ``p`` issues only after the lines   directed case in bench run
+             lines that overlap its own bytes, so a match            up to ``min(p + 15, E)`` are written.        ``blocks`` (repeat offset 1 over an
+             at distance 1 could read an old line.                                                                old line), against the model; the
+                                                                                                                  engine's W1 assertion
 R3           A block staged behind back-pressure could run  medium   The sampling point is the engine taking the  bench run ``control`` (STATUS busy
              with a later ENGINE_CTRL value.                         block's first line; software changes         while staged, bit 1 per block)
                                                                      ENGINE_CTRL only while STATUS shows the
                                                                      engines idle, and busy covers staged and
                                                                      queued data.
-R4           The top's IR analysis had no load for the      medium   Each engine's power from its own run is      top IR run (first full pass)
+R4           The top's IR analysis had no load for the      medium   Each engine's power from its own run is      top IR run, not run yet
              engines (208 mW of macros alone).                       added at the top, drawn through its M6
                                                                      straps.
 R5           Valid and ready registered on both sides       medium   One rule for both engine handshakes: a       every bench run with back-pressure;
