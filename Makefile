@@ -39,6 +39,13 @@ early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 
 # the continuous-integration run: see the README
-ci: model-test bench mutants xcheck xcheck-fault engine-place-global engine-place engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
+ci: model-test bench mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
 
 test: ci
+
+# the placement checks stop the flow on an overlapping macro and on a supply pin on no net
+engine-placement-checks-fault: $(ENGINE)/results/3_3_place_detail.odb tests/floorplan/break_placement.tcl flow/placement_checks.tcl
+	$(call run_layout,tests/floorplan/break_placement.tcl,$(ENGINE)/logs/placement_checks_fault.log,$(ENGINE_ENV))
+	grep "placement checks: both bad inputs failed" $(ENGINE)/logs/placement_checks_fault.log.out
+
+.PHONY: engine-placement-checks-fault

@@ -303,6 +303,19 @@ $(TOP)/results/5_2_route_SS.spef: $(TOP)/results/5_2_route.odb $(FLOW_DIR)/extra
 	$(call run_layout,$(FLOW_DIR)/extract.tcl,$(TOP)/logs/5_2_extract_SS.log,$(TOP_ENV) \
 	  FLOW_VIEW_CORNER=SS FLOW_RCX_RULES=$(RCX_RULES) FLOW_EXTRACT_STAGE=5_2_route)
 
+# views for the level above: the LEF, netlist and SDC with the slow corner's
+# session, Liberty by corner
+TOP_VIEWS_DIR := $(TOP)/views
+TOP_VIEW_LIBS := $(foreach corner,$(ENGINE_VIEW_CORNERS),$(TOP_VIEWS_DIR)/lzms_top_$(corner).lib)
+TOP_LEF := $(TOP_VIEWS_DIR)/lzms_top.lef
+
+$(TOP_VIEWS_DIR)/lzms_top_%.lib: $(TOP)/results/6_final_%.spef $(ENGINE_VIEWS_DIR)/lzms_engine_%.lib $(FLOW_DIR)/abstract.tcl
+	$(call run_layout,$(FLOW_DIR)/abstract.tcl,$(TOP)/logs/7_views_$*.log,$(TOP_ENV) \
+	  FLOW_LIBS='$($*_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engine_$*.lib' \
+	  FLOW_VIEW_CORNER=$* FLOW_VIEWS=$(TOP_VIEWS_DIR) FLOW_VIEW_LEF=$(if $(filter SS,$*),1,0))
+
+$(TOP_LEF): $(TOP_VIEWS_DIR)/lzms_top_SS.lib
+
 # the engine's GDS enters as a hardened block
 TOP_GDS := $(TOP)/results/6_final.gds
 $(TOP_GDS): $(TOP)/results/6_final.odb $(ENGINE_GDS) $(FLOW_DIR)/stream_gds.py
@@ -332,9 +345,10 @@ top-route: $(TOP)/results/5_2_route.odb
 top-final: $(TOP)/results/6_final.odb
 top-spef: $(TOP_SPEFS)
 top-gds: $(TOP_GDS)
+top-views: $(TOP_LEF) $(TOP_VIEW_LIBS)
 top-pictures: $(TOP)/reports/2_floorplan.png $(TOP)/reports/3_3_place_detail.png \
   $(TOP)/reports/6_final.png $(TOP)/reports/5_1_grt_congestion.png
-top-all: top-gds top-spef top-pictures
+top-all: top-gds top-views top-spef top-pictures
 
 .PHONY: top-synth top-equivalence top-floorplan top-place-global top-resize top-place top-pictures \
-  top-cts top-global-route top-route top-final top-spef top-gds top-all
+  top-cts top-global-route top-route top-final top-spef top-gds top-views top-all

@@ -7,6 +7,11 @@ load_checkpoint 3_2_resize
 detailed_placement
 check_placement -verbose
 
+# supplies, once the cells sit on their rails, and macros
+source [file dirname [info script]]/placement_checks.tcl
+check_supplies
+check_macros
+
 save_checkpoint 3_3_place_detail
 write_verilog $results/3_3_place_detail.v
 

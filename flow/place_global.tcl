@@ -28,3 +28,7 @@ global_placement {*}$options
 save_checkpoint 3_1_place_global
 estimate_parasitics -placement
 report_slack $reports/3_1_place_global_slack.rpt 10
+
+# macros
+source [file dirname [info script]]/placement_checks.tcl
+check_macros
