@@ -64,10 +64,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench` on both
-levels, coverage and mutants, synthesis, floorplan, scan insertion and placement
-of the engine with the floorplan check (and that check on a bad input),
-equivalence of the synthesized netlists with the RTL at both levels, and
-`signoff run --early` on the placed engine and on the top's netlist.
+levels, mutants, the four-state reset check (and the check on a bad input),
+synthesis, floorplan, scan insertion and placement of the engine, which stop on
+an illegal macro or an unconnected supply (shown on bad inputs), the floorplan
+check (and the check on a bad input), equivalence of the synthesized netlists
+with the RTL at both levels, and `signoff run --early` on the placed engine and
+on the top's netlist. Since the top is built against the engine's views, CI
+also routes the engine. A clean clone took about 25 minutes.
 
 The project's own checks, beside the sign-off command: `make scan-shift`
 (a shift through every chain of the flat netlist), `make xcheck` (four-state
