@@ -61,6 +61,10 @@ end), which detailed routing cleared with no violation. Every check but
 the ``[[allow]]`` that was added after it started). ``record`` stays open until
 a run is recorded in ``runs/signoff.csv``.
 
+A fourth run (20:31), on the same RTL with the flow's latest settings, ended
+SIGNOFF OPEN: 27 checks passed and only ``record`` is open (setup +82.0 ps at
+SS, hold +10.3 ps, power 98.0 mW).
+
 Top
 ===
 
@@ -68,8 +72,13 @@ The top was routed with the engine's routed views. Its own timing, from the
 flow's reports after routing: worst setup slack +178.2 ps at SS, worst hold
 slack +11.4 ps at FF, 21,433 cells (2.4% SLVT), no router violations. Global
 routing left one congested gcell (usage 20 of 19) that detailed routing
-cleared. Not run: the top's whole sign-off, its IR analysis with the engines'
-power, and flat timing on the routed netlists.
+cleared. The top's first whole sign-off run started at 21:00. By the end of this pass it
+had failed ``structure`` (``apb_penable`` unread; ``seq_tkeep[7:0]`` constant,
+which is by design and now allowed), ``equiv`` and ``rtl`` (the engines'
+``scan_in`` pins, rewired by stitching; 132 staging registers undecided), and
+passed lock, size, design, bench, coverage, gatesim, mutants and placement.
+Its timing, IR and deck checks had not finished. Flat timing on the routed
+netlists was not run.
 
 Layout
 ======

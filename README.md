@@ -12,9 +12,10 @@ with 54 SRAM macros.
 ![lzms_top routed](runs/lzms_top_routed.png)
 
 The design is **not signed off**. Both levels are routed (run P2). The engine's
-last whole sign-off run passed every check but `record`, which waits for a
-recorded run; the top has not had a whole sign-off run yet. The open items
-are in `signoff/pending`.
+last whole sign-off run (20:31) ended SIGNOFF OPEN: 27 checks passed and only
+`record` is open, since no run has been recorded in `runs/signoff.csv` yet.
+The top's first whole sign-off run was still going when this was written; its
+first misses (structure, equiv and rtl) are listed in `signoff/pending`.
 
 ## Targets and measured results
 
