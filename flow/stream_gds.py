@@ -46,5 +46,8 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit(1)
 
-streamed.write(out)
+# no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+streamed.write(out, options)
 print(f"wrote {out}: {sum(1 for _ in streamed.each_cell())} cells")
