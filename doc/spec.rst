@@ -369,7 +369,9 @@ apb_pclk   10 ns             APB3 slave and its half of the crossing
 The two clocks are unrelated. The only crossing is the APB request and
 acknowledge (four-phase, each through a two-stage ``lzms_sync``) with the held
 address, write data and read data, plus the core reset state that the APB side
-reads to end an access early. ``rst_n`` is sampled by a two-stage synchronizer
+reads to end an access early. The APB slave takes an access in its first
+access-phase cycle (``apb_psel`` and ``apb_penable`` both high) and adds at
+least one wait state. ``rst_n`` is sampled by a two-stage synchronizer
 in ``clk`` (held inactive by ``scan_mode``) and pipelined to each engine as
 ``srst_n``. Every core register has a synchronous reset, because ASAP7's scan
 flops have none. ``apb_presetn`` is deasserted synchronously to ``apb_pclk`` by

@@ -3,8 +3,8 @@
 // synchronized acknowledge returns, with the response that the core holds.
 // While the core is seen in reset, the access waits a few cycles, because the
 // core's alive flag arrives late after a reset, and then ends with an error.
-// apb_penable is not needed: an access is taken from its setup phase, and
-// apb_pready rises no earlier than the cycle after.
+// An access is taken in its first access-phase cycle, and apb_pready rises
+// no earlier than the cycle after.
 module lzms_apb_slave (
   input  logic        apb_pclk,
   input  logic        apb_presetn,
@@ -65,7 +65,7 @@ module lzms_apb_slave (
     .q     (alive_synced)
   );
 
-  assign capture = state == IDLE && apb_psel;
+  assign capture = state == IDLE && apb_psel && apb_penable;
   assign pending = capture || state == ISSUE;
   assign issue = pending && alive_synced && !acknowledge_synced;
   assign abort = state == ISSUE && !alive_synced && refused_cycles == PATIENCE;
@@ -87,7 +87,7 @@ module lzms_apb_slave (
       if (finish)
         request <= 1'b0;
       case (state)
-        IDLE:    state <= !apb_psel ? IDLE : issue ? WAIT : ISSUE;
+        IDLE:    state <= !capture ? IDLE : issue ? WAIT : ISSUE;
         ISSUE:   state <= abort ? DONE : issue ? WAIT : ISSUE;
         WAIT:    state <= finish ? DONE : WAIT;
         default: state <= IDLE;
