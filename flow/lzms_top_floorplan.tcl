@@ -11,13 +11,14 @@ link_design $::env(FLOW_TOP)
 load_constraints
 
 # outline from the engine row: a channel west of each engine, the east engine
-# flush with the core, and the height from the aspect ratio
+# flush with the core, and the height from the aspect ratio. The core is
+# rounded down to whole sites, so that the west channel stays within its width.
 set engines [find_macros_by_index $cfg(ENGINE_MASTER) $cfg(ENGINE_PATTERN)]
 set count [dict size $engines]
 lassign [macro_size [lindex [dict values $engines] 0]] engine_width engine_height
 set margin $cfg(CORE_MARGIN)
 set site [site_width $::env(FLOW_SITE)]
-set core_width [expr {ceil($count * ($engine_width + $cfg(ENGINE_CHANNEL)) / $site) * $site}]
+set core_width [expr {floor($count * ($engine_width + $cfg(ENGINE_CHANNEL)) / $site) * $site}]
 set width [expr {round(($core_width + 2 * $margin) * 1000) / 1000.0}]
 set height [expr {round($width * $cfg(CORE_ASPECT_RATIO) * 1000) / 1000.0}]
 initialize_floorplan -site $::env(FLOW_SITE) \
