@@ -1,5 +1,5 @@
 # Tool commands of the project's own checks: scan shift and reset simulation in
-# Poppy, flat timing in laypnr
+# Poppy, flat timing in OpenSTA
 
 CHECKS_TOOLS_MK := 1
 
@@ -20,8 +20,7 @@ define simulate_reset_check
 	  > $(3) 2>&1; echo "simulation exit $$?" >> $(3)
 endef
 
-# Flat timing runs through run_layout (tools.mk) in laypnr, four threads a
-# session.
+# Flat timing runs in OpenSTA, four threads a session.
 #
 # The placed levels' parasitics are estimated in OpenROAD, not laypnr: laypnr
 # 0.25.0's estimate_parasitics -spef_file writes its numbers in other units
@@ -35,4 +34,12 @@ PARASITIC_ESTIMATOR ?= $(OPENROAD)
 # instance (STA-1650 "there is no net scan_out[0]_chain", four in every
 # engine), so those nets stay without parasitics in the flat session, and the
 # flat timing lists them and fails. OpenSTA 3.1.0 (sta) annotated the same
-# nets from the same files.
+# nets from the same files, so it runs the flat sessions.
+FLAT_TIMER ?= sta
+FLAT_TIMER_RUN = $(FLAT_TIMER) -threads $(CHECK_THREADS) -no_init -no_splash -exit
+
+# $(1) script, $(2) log, $(3) environment
+define run_flat_timing
+	@mkdir -p $(dir $(2))
+	$(3) $(FLAT_TIMER_RUN) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
