@@ -139,7 +139,7 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INSTANCES='$(FLAT_INSTANCES)' \
   FLAT_SDC=$(TOP_SDC) FLAT_BLOCK_SDC=$(ENGINE_SDC) FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORT=$(3)
 
 # $(1) mode, $(2) corner
-flat_session = $(call run_layout,$(PROJECT_ROOT)/scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(call flat_env,$(1),$(2),$(FLAT_DIR)/$(1)_$(2).rpt,$(call flat_spef,$(ENGINE),$(2))))
+flat_session = $(call run_flat_timing,$(PROJECT_ROOT)/scripts/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log,$(call flat_env,$(1),$(2),$(FLAT_DIR)/$(1)_$(2).rpt,$(call flat_spef,$(ENGINE),$(2))))
 
 flat-timing: TOOL_THREADS := $(CHECK_THREADS)
 flat-timing:
@@ -161,7 +161,7 @@ flat-timing-fault:
 	@mkdir -p $(FAULT_DIR)/flat_timing
 	@rm -f $(FAULT_DIR)/flat_timing/func_SS.rpt
 	@if $(call flat_env,func,SS,$(FAULT_DIR)/flat_timing/func_SS.rpt,$(FAULT_DIR)/flat_timing/missing.spef) \
-	  $(LAYOUT_RUN) -log $(FAULT_DIR)/flat_timing/func_SS.log $(PROJECT_ROOT)/scripts/flat_timing.tcl \
+	  $(FLAT_TIMER_RUN) $(PROJECT_ROOT)/scripts/flat_timing.tcl \
 	  > $(FAULT_DIR)/flat_timing/func_SS.out 2>&1; then echo "flat timing ran without the engine's SPEF"; exit 1; fi
 	grep "cannot read $(FAULT_DIR)/flat_timing/missing.spef" $(FAULT_DIR)/flat_timing/func_SS.out
 	@test ! -e $(FAULT_DIR)/flat_timing/func_SS.rpt || { echo "a failed session left a report"; exit 1; }
