@@ -77,9 +77,11 @@ def main():
     parser.add_argument("--pitch", type=float, help="pitch of an upper grid of horizontal straps, um")
     parser.add_argument("--offset", type=float, default=0.0, help="first VDD strap of that grid, um")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--toml", help="sign-off configuration whose sources lines are replaced")
     args = parser.parse_args()
 
     own = read_straps(args.def_file, args.layer)
+    lines = {}
     for net in args.nets:
         if net not in own:
             sys.exit(f"{args.def_file}: no {args.layer} straps on {net}")
@@ -92,16 +94,34 @@ def main():
             # an upper grid of horizontal straps, VSS half a pitch above VDD
             top = max(box[3] for boxes in own.values() for box in boxes)
             first = args.offset + args.nets.index(net) * args.pitch / 2
-            lines = []
+            grid = []
             y = first
             while y <= top:
-                lines.append((-1e9, y, 1e9, y))
+                grid.append((-1e9, y, 1e9, y))
                 y += args.pitch
-            points = crossings(lines, own[net])
+            points = crossings(grid, own[net])
         if not points:
             sys.exit(f"no feed point on {net}")
         cells = ", ".join(f'["{args.layer}", {x}, {y}]' for x, y in points)
-        print(f"sources.{net} = [{cells}]")
+        lines[net] = f"sources.{net} = [{cells}]"
+        print(f"{net}: {len(points)} feed points")
+
+    if not args.toml:
+        print("\n".join(lines.values()))
+        return
+    with open(args.toml) as handle:
+        text = handle.read().splitlines()
+    replaced = set()
+    for index, line in enumerate(text):
+        for net, new in lines.items():
+            if line.startswith(f"sources.{net} ="):
+                text[index] = new
+                replaced.add(net)
+    missing = set(lines) - replaced
+    if missing:
+        sys.exit(f"{args.toml}: no sources line for {' '.join(sorted(missing))}")
+    with open(args.toml, "w") as handle:
+        handle.write("\n".join(text) + "\n")
 
 
 if __name__ == "__main__":
