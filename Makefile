@@ -43,6 +43,52 @@ ci: model-test bench mutants xcheck xcheck-fault engine-place-global engine-plac
 
 test: ci
 
+# sign-off's feed points from the routed layouts: the top where an M8 grid of
+# 21.6 um would cross its M7 straps, the engine where the top's M7 straps cross
+# u_engine0's M6 straps
+power-sources: $(TOP)/results/6_final.def $(ENGINE)/results/6_final.def
+	$(PYTHON) scripts/power_sources.py --def $(TOP)/results/6_final.def --layer M7 --pitch 21.6 --offset 5.4 \
+	  --toml signoff/lzms_top.toml
+	$(PYTHON) scripts/power_sources.py --def $(ENGINE)/results/6_final.def --layer M6 \
+	  --above $(TOP)/results/6_final.def --above-layer M7 --instance u_engine0 --toml signoff/lzms_engine.toml
+
+.PHONY: power-sources
+
+# every level from the sources to GDS, then the sign-off command and the
+# project's own checks on the routed design; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF_VERDICTS := $(BUILD_DIR)/signoff/verdicts
+
+# $(1) level
+define signoff_level
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_VERDICTS)/$(1).log 2>&1; \
+	  echo "$$?" > $(SIGNOFF_VERDICTS)/$(1).status; tail -3 $(SIGNOFF_VERDICTS)/$(1).log
+endef
+
+signoff-engine: engine-all
+	$(call signoff_level,lzms_engine)
+
+# The top's macros check takes the engine's GDS on the engine's own drc and lvs
+# in the same build, so the top's run waits for the engine's.
+signoff-top: top-all signoff-engine
+	$(call signoff_level,lzms_top)
+
+# own checks read the routed netlists and the sign-off reports
+signoff-checks: signoff-engine signoff-top
+	$(MAKE) -k CHECK_STAGE=routed scan-shift xcheck flat-timing check-targets checks-faults \
+	  > $(SIGNOFF_VERDICTS)/checks.log 2>&1; echo "$$?" > $(SIGNOFF_VERDICTS)/checks.status
+	grep -h -E '^(scan_shift|xcheck|flat_timing|check_targets):' $(SIGNOFF_VERDICTS)/checks.log || true
+
+signoff: signoff-checks
+	@status=0; for part in lzms_engine lzms_top checks; do \
+	  code=$$(cat $(SIGNOFF_VERDICTS)/$$part.status); echo "$$part: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_VERDICTS)/lzms_engine.log $(SIGNOFF_VERDICTS)/lzms_top.log; exit $$status
+
+.PHONY: signoff signoff-engine signoff-top signoff-checks
+
 # the placement checks stop the flow on an overlapping macro and on a supply pin on no net
 engine-placement-checks-fault: $(ENGINE)/results/3_3_place_detail.odb tests/floorplan/break_placement.tcl flow/placement_checks.tcl
 	$(call run_layout,tests/floorplan/break_placement.tcl,$(ENGINE)/logs/placement_checks_fault.log,$(ENGINE_ENV))
