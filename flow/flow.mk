@@ -178,6 +178,14 @@ $(ENGINE_VIEWS_DIR)/lzms_engine_%.lib: $(ENGINE)/results/6_final_%.spef $(FLOW_D
 
 $(ENGINE_LEF): $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib
 
+# The same LEF with each M6 supply strap in pieces, for the top's IR analysis,
+# which draws a block's current at the middle of each supply pin shape. Half
+# the top's M7 strap pitch keeps every piece's middle near a crossing.
+ENGINE_SPLIT_LEF := $(ENGINE_VIEWS_DIR)/lzms_engine.split.lef
+ENGINE_SUPPLY_PIECE := 5.4
+$(ENGINE_SPLIT_LEF): $(ENGINE_LEF) $(FLOW_DIR)/split_supply_pins.py
+	$(PYTHON) $(FLOW_DIR)/split_supply_pins.py $< $@ --length $(ENGINE_SUPPLY_PIECE) --layers M6
+
 $(ENGINE_GDS): $(ENGINE)/results/6_final.odb $(FLOW_DIR)/stream_gds.py
 	$(call stream_gds,$(ENGINE)/results/6_final.def,lzms_engine,$(ENGINE_MACRO_LEFS),,$@)
 
@@ -217,7 +225,7 @@ engine-route: $(ENGINE)/results/5_2_route.odb
 engine-final: $(ENGINE)/results/6_final.odb
 engine-spef: $(ENGINE_SPEFS)
 engine-gds: $(ENGINE_GDS)
-engine-views: $(ENGINE_LEF) $(ENGINE_VIEW_LIBS)
+engine-views: $(ENGINE_LEF) $(ENGINE_SPLIT_LEF) $(ENGINE_VIEW_LIBS)
 engine-pictures: $(ENGINE)/reports/2_floorplan.png $(ENGINE)/reports/3_3_place_detail.png \
   $(ENGINE)/reports/6_final.png $(ENGINE)/reports/5_1_grt_congestion.png
 engine-all: engine-gds engine-views engine-spef engine-pictures
