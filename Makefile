@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 LEVELS := lzms_engine lzms_top
 
-.PHONY: all ci test cases model-test bench mutants early signoff-lock
+.PHONY: all ci test cases model-test bench coverage mutants early signoff-lock
 
 all: engine-place top-place
 
@@ -28,6 +28,12 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$$level.bench || exit 1; \
 	done
 
+# line and branch coverage of all bench runs together; in CI from RTL freeze on
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out $(BUILD_DIR)/signoff/$$level.coverage || exit 1; \
+	done
+
 mutants:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out $(BUILD_DIR)/signoff/$$level.mutants || exit 1; \
@@ -39,7 +45,7 @@ early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 
 # the continuous-integration run: see the README
-ci: model-test bench mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
+ci: model-test bench coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
 
 test: ci
 

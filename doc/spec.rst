@@ -406,8 +406,20 @@ um2 (eight window macros of 16.72 x 84 um and four register files of 8.36 x
 33.6 um). At 46% utilization of cells, taps and macros over the core, with the
 cells of the first placement (3,732 um2 of cells and about 150 um2 of taps in
 run P1) grown by about 20% for the tree, hold buffers and repair, the planning
-outline is 164.16 x 229.82 um. It is set again at RTL freeze from the routed
-cell area.
+outline is 164.16 x 229.82 um.
+
+At RTL freeze the outline was set from the routed design of run P3. Its cells,
+taps and macros take 16,560 um2, so 46% utilization asks for a core of about
+36,000 um2 at 1:1.4. The planning outline gives a core of 162.00 x 227.61 um
+(36,873 um2) and 44.9% utilization, within two points of the target, so it
+stands as the engine's outline:
+
+=============== ======================= ============
+level           die (um)                die area
+=============== ======================= ============
+``lzms_engine`` 164.160 x 229.824       37,728 um2
+``lzms_top``    698.760 x 349.380       244,133 um2
+=============== ======================= ============
 
 The eight window macros sit in two rows, north and south. A row holds two
 window copies, and each copy is a pair of macros (bank 0 and bank 1) mirrored so
@@ -425,7 +437,10 @@ on M1 to M6, and its grid ends in M6 straps, which are its supply pins.
 Top
 ---
 
-The top is a rectangle of width to height 2:1 (698.81 x 349.41 um in run P1).
+The top is a rectangle of width to height 2:1. Its width is the four engines
+(4 x 164.16 um), four channels of 10 um (the west one 9.96 um, since the core
+is a whole number of sites) and margins of 1.08 um, so the die is 698.76 x
+349.38 um (244,133 um2), and the strip below the engines is 117.4 um tall.
 The four engines stand in a row along the north edge, in the same orientation,
 with channels of at most 10 um between them and west of ``u_engine0``. The
 top's own logic fills a strip along the south edge. Each staging buffer sits
