@@ -61,8 +61,8 @@ power-sources: $(TOP)/results/6_final.def $(ENGINE)/results/6_final.def
 .PHONY: power-sources
 
 # every level from the sources to GDS, then the sign-off command and the
-# project's own checks on the routed design; SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv
+# project's own checks on the routed design (make -j3 signoff runs them side by
+# side); SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 SIGNOFF_VERDICTS := $(BUILD_DIR)/signoff/verdicts
 
@@ -81,19 +81,25 @@ signoff-engine: engine-all
 signoff-top: top-all signoff-engine
 	$(call signoff_level,lzms_top)
 
-# own checks read the routed netlists and the sign-off reports
-signoff-checks: signoff-engine signoff-top
-	$(MAKE) -k CHECK_STAGE=routed scan-shift xcheck flat-timing check-targets checks-faults \
-	  > $(SIGNOFF_VERDICTS)/checks.log 2>&1; echo "$$?" > $(SIGNOFF_VERDICTS)/checks.status
-	grep -h -E '^(scan_shift|xcheck|flat_timing|check_targets):' $(SIGNOFF_VERDICTS)/checks.log || true
+# Own checks: those on the routed netlists run beside the top's sign-off, and
+# the targets' check, which reads both sign-off reports, after it.
+signoff-own: top-all
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	$(MAKE) -k CHECK_STAGE=routed scan-shift xcheck flat-timing checks-faults \
+	  > $(SIGNOFF_VERDICTS)/own.log 2>&1; echo "$$?" > $(SIGNOFF_VERDICTS)/own.status
+	grep -h -E '^(scan_shift|xcheck|flat_timing|check_targets):' $(SIGNOFF_VERDICTS)/own.log || true
 
-signoff: signoff-checks
-	@status=0; for part in lzms_engine lzms_top checks; do \
+signoff-targets: signoff-engine signoff-top
+	$(MAKE) CHECK_STAGE=routed check-targets > $(SIGNOFF_VERDICTS)/targets.log 2>&1; \
+	  echo "$$?" > $(SIGNOFF_VERDICTS)/targets.status; tail -14 $(SIGNOFF_VERDICTS)/targets.log
+
+signoff: signoff-own signoff-targets
+	@status=0; for part in lzms_engine lzms_top own targets; do \
 	  code=$$(cat $(SIGNOFF_VERDICTS)/$$part.status); echo "$$part: exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; done; \
 	grep -h '^SIGNOFF' $(SIGNOFF_VERDICTS)/lzms_engine.log $(SIGNOFF_VERDICTS)/lzms_top.log; exit $$status
 
-.PHONY: signoff signoff-engine signoff-top signoff-checks
+.PHONY: signoff signoff-engine signoff-top signoff-own signoff-targets
 
 # the placement checks stop the flow on an overlapping macro and on a supply pin on no net
 engine-placement-checks-fault: $(ENGINE)/results/3_3_place_detail.odb tests/floorplan/break_placement.tcl flow/placement_checks.tcl

@@ -155,7 +155,8 @@ endif
 	$(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FLAT_REPORTS) > $(FLAT_DIR)/summary.txt; \
 	  status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 
-# a session without the engine's SPEF, and a summary with a report missing
+# a session without the engine's SPEF, and a summary with a report missing or
+# without the boundary clocks
 flat-timing-fault: TOOL_THREADS := $(CHECK_THREADS)
 flat-timing-fault:
 	@mkdir -p $(FAULT_DIR)/flat_timing
@@ -168,6 +169,9 @@ flat-timing-fault:
 	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FAULT_DIR)/flat_timing/func_SS.rpt \
 	  > $(FAULT_DIR)/flat_timing/summary.txt; then echo "the summary passed a missing report"; exit 1; fi
 	@cat $(FAULT_DIR)/flat_timing/summary.txt
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(PROJECT_ROOT)/tests/flat_timing/no_boundary.rpt \
+	  > $(FAULT_DIR)/flat_timing/no_boundary.txt; then echo "the summary passed a report without boundary clocks"; exit 1; fi
+	@cat $(FAULT_DIR)/flat_timing/no_boundary.txt
 
 # ---------------------------------------------------------------------------
 # layout targets

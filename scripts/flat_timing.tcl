@@ -99,6 +99,51 @@ proc unannotated_drivers {} {
   return $loaded
 }
 
+# Clock arrival at the registers on both sides of each engine boundary, from
+# the worst setup path to each endpoint across it: inputs launch at the top's
+# registers and capture in the engine, outputs the other way round.
+proc boundary_clocks {instance direction} {
+  set pins {}
+  foreach pin [get_pins -quiet $instance/* -filter "direction == $direction"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "flat timing: no $direction pin on $instance"
+  }
+  # The report's body runs outside this procedure, so the pins go through a global.
+  set ::boundary_pins $pins
+  sta::with_output_to_variable text {
+    report_checks -through $::boundary_pins -path_delay max -format full -group_path_count 100000 \
+      -endpoint_path_count 1 -fields {} -digits 1
+  }
+  set launch {}
+  set capture {}
+  set skew {}
+  set delays {}
+  foreach line [split $text "\n"] {
+    if {[string match "Startpoint:*" [string trim $line]]} {
+      set delays {}
+    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay \(propagated\)} $line -> delay]} {
+      lappend delays $delay
+      if {[llength $delays] == 2} {
+        lassign $delays early late
+        lappend launch $early
+        lappend capture $late
+        lappend skew [expr {$late - $early}]
+      }
+    }
+  }
+  if {![llength $skew]} {
+    error "flat timing: no clocked path through the $direction pins of $instance"
+  }
+  set range {{values} {format "%.1f %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}}
+  return [format "boundary %s %s paths %d launch %s capture %s skew %s" $instance \
+    [expr {$direction eq "input" ? "in" : "out"}] [llength $skew] \
+    [apply $range $launch] [apply $range $capture] [apply $range $skew]]
+}
+
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
 set handle [open $report.new w]
@@ -110,6 +155,12 @@ puts $handle "setup [slack_line max]"
 puts $handle "hold [slack_line min]"
 set missing [unannotated_drivers]
 puts $handle "unannotated [llength $missing] [join $missing { }]"
+if {$::env(FLAT_PROPAGATED)} {
+  foreach instance $instances {
+    puts $handle [boundary_clocks $instance input]
+    puts $handle [boundary_clocks $instance output]
+  }
+}
 worst_paths $handle max setup 5
 worst_paths $handle min hold 5
 close $handle
