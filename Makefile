@@ -73,8 +73,14 @@ define signoff_level
 	  echo "$$?" > $(SIGNOFF_VERDICTS)/$(1).status; tail -3 $(SIGNOFF_VERDICTS)/$(1).log
 endef
 
-signoff-engine: engine-all
+# The engine's run is repeated only when its layout, views or configuration change.
+ENGINE_SIGNOFF_INPUTS := $(ENGINE_GDS) $(ENGINE_LEF) $(ENGINE_SPLIT_LEF) $(ENGINE_VIEW_LIBS) $(ENGINE_SPEFS) \
+  signoff/lzms_engine.toml signoff/lzms_engine.limits.toml
+
+$(SIGNOFF_VERDICTS)/lzms_engine.status: $(ENGINE_SIGNOFF_INPUTS)
 	$(call signoff_level,lzms_engine)
+
+signoff-engine: $(SIGNOFF_VERDICTS)/lzms_engine.status
 
 # The top's macros check takes the engine's GDS on the engine's own drc and lvs
 # in the same build, so the top's run waits for the engine's.
