@@ -113,6 +113,16 @@ its end. Had the refused write of the core_reset case taken effect, it would
 show in the sequences after the reset and in the final read of ENGINE_CTRL,
 which the model expects at its reset value.
 
+Coverage
+========
+
+Sign-off measures line and branch coverage of all runs together at each level
+(``signoff run ... --only coverage``), against a floor of 90% of each. From
+RTL freeze on, ``make coverage`` runs it for both levels in CI. In the engine's
+run of RTL freeze (run P3), 644 of 645 lines (99.8%) and 285 of 286 branches
+(99.7%) were covered. The one line left is the issue stage's default case
+(``rtl/engine/lzms_issue.sv``, line 162), which no state reaches.
+
 Mutants
 =======
 

@@ -18,6 +18,10 @@ P2       7aa6ae1    lzms_engine  sign-off      0 (+116.4) 0        +12.8    2 gc
                                  (routed)                          cleared
 P2       00f7afa    lzms_top     routed        0 (+178.2) 0        +11.4    1 gcell,  0     3,036
                                                                    cleared
+P3       f7c7a59    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0     4,040
+                                                                   cleared
+P3       f7c7a59    lzms_top     sign-off, in  0 (+146.0) 0        +16.6    3 gcells, --    --
+                                 parts                             cleared
 ======== ========== ============ ============= ========== ======== ======== ========= ===== =========
 
 Records:
@@ -26,3 +30,5 @@ Records:
   from the full RTL.
 * ``p2_first_full_pass.rst``: the first clock trees, routing and whole engine
   sign-off runs, and what the first run's misses led to.
+* ``p3_rtl_freeze.rst``: the last RTL change, RTL freeze, and the fixes of the
+  top's first sign-off run, checked on the rebuilt design.

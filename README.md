@@ -11,31 +11,32 @@ with 54 SRAM macros.
 
 ![lzms_top routed](runs/lzms_top_routed.png)
 
-The design is **not signed off**. Both levels are routed (run P2). The engine's
-last whole sign-off run (20:31) ended SIGNOFF OPEN: 27 checks passed and only
-`record` is open, since no run has been recorded in `runs/signoff.csv` yet.
-The top's first whole sign-off run was still going when this was written; its
-first misses (structure, equiv and rtl) are listed in `signoff/pending`.
+The design is **not signed off**. Both levels are built from the frozen RTL
+to GDS (run P3, see `runs/README.rst`). The engine's last whole sign-off run
+(P3) passed all checks but `record`; the top has been run in parts, and its
+whole run through `make signoff` is the next run, P4.
+
+## RTL freeze
+
+RTL freeze is declared at commit `8852b6b`, the APB slave's access-phase fix
+that the top's first sign-off run asked for. From there on, a change to
+`rtl/` needs a reason from a report, a review or a failing test, named in its
+commit. The outlines stated at freeze (specification, Floorplan) are the
+engine's 164.160 x 229.824 um (37,728 um2) and the top's 698.760 x 349.380 um
+(244,133 um2).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | bench, `7aa6ae1` |
-| throughput, whole blocks one engine at a time | recorded only | 1,098 MB/s (bench, bursts run) | bench, `7aa6ae1` |
-| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.176 ns | at least 0 | +116.4 ps, routed, extracted | P2 sign-off, `7aa6ae1` |
-| engine hold slack, every corner | at least 0 | +12.8 ps | P2 sign-off, `7aa6ae1` |
-| top's own setup slack at SS | at least 0 | +178.2 ps, routed (flow's report) | P2, `00f7afa` |
-| top's own hold slack at FF | at least 0 | +11.4 ps, routed (flow's report) | P2, `00f7afa` |
-| APB clock, 10 ns, 300 ps uncertainty | at least 0 | not reported apart from the core clock yet | |
-| engine static IR drop per rail | 0.6% | within 0.6% (sign-off ir PASS) | P2 sign-off, `7aa6ae1` |
-| top static IR drop per rail | 1.4% | not yet run | |
-| SLVT share of cells | at most 35% | engine 1.3%, top 2.4% (routed) | P2, `00f7afa` |
-| engine outline | 1:1.4, 46% utilization | 164.16 x 229.82 um, 44.8% routed | P2, `00f7afa` |
-| top outline | 2:1, channels at most 10 um | 698.81 x 349.41 um; west channel 10.014 um | P2, `00f7afa` |
-| engine cells (estimate 26,000) | ceiling 52,000 | 20,076 synthesized | P2, `7aa6ae1` |
-| top's own cells (estimate 12,000) | ceiling 24,000 | 11,899 synthesized | P1, `7b334bc` |
-| engine power, workload | recorded | 98.0 mW (estimate: typical-only SRAM views) | P2 sign-off, `7aa6ae1` |
+| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | bench, `8852b6b` |
+| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.176 ns | at least 0 | +82.0 ps, routed, extracted | P3 sign-off, `f7c7a59` |
+| engine hold slack, every corner | at least 0 | +10.3 ps | P3 sign-off, `f7c7a59` |
+| flat setup / hold, `func`, SS | at least 0 | +72.1 / +9.9 ps | P3 flat timing, `f7c7a59` |
+| engine outline | 1:1.4, 46% utilization | 164.16 x 229.824 um, 44.91% routed | P3, `f7c7a59` |
+| top outline | 2:1, channels at most 10 um | 698.76 x 349.38 um, channels at most 10.000 um | P3, `f7c7a59` |
+| SLVT share of cells | at most 35% | engine 1.3%, top 2.6% | P3, `f7c7a59` |
+| engine power, workload | recorded | 98.0 mW | P3 sign-off, `f7c7a59` |
 
 ## Layout of the repository
 
@@ -56,29 +57,46 @@ first misses (structure, equiv and rtl) are listed in `signoff/pending`.
 ## Building and testing
 
 The tools that the project needs are the four named in `tools/README.rst`,
-OpenROAD, Verilator, Python 3.11 with pytest, and the sign-off command
-`signoff`, which is the project's sign-off. Only its verdict SIGNOFF PASS
-counts as signed off.
+OpenROAD, OpenSTA, KLayout, Verilator, Python 3.11 with pytest, and the
+sign-off command `signoff`, which is the project's sign-off. Only its verdict
+SIGNOFF PASS counts as signed off.
 
 The test command, which CI runs, is
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench` on both
-levels, mutants, the four-state reset check (and the check on a bad input),
-synthesis, floorplan, scan insertion and placement of the engine, which stop on
-an illegal macro or an unconnected supply (shown on bad inputs), the floorplan
-check (and the check on a bad input), equivalence of the synthesized netlists
-with the RTL at both levels, and `signoff run --early` on the placed engine and
-on the top's netlist. Since the top is built against the engine's views, CI
-also routes the engine. A clean clone took about 25 minutes.
+It runs the model's tests, `signoff run --only lock,design,bench` and
+`--only coverage` on both levels, mutants, the four-state reset check (and the
+check on a bad input), synthesis, floorplan, scan insertion and placement of
+the engine, which stop on an illegal macro or an unconnected supply (shown on
+bad inputs), the floorplan check (and the check on a bad input), equivalence
+of the synthesized netlists with the RTL at both levels, and `signoff run
+--early` on the placed engine and on the top's netlist. Since the top is built
+against the engine's views, CI also routes the engine. A clean clone took
+about 25 minutes.
 
-The project's own checks, beside the sign-off command: `make scan-shift`
-(a shift through every chain of the flat netlist), `make xcheck` (four-state
-reset check), `make flat-timing`, `make check-targets` (outline, channels, pin
-edges, SLVT share, IR budget) and `make checks-faults` (each of them on a bad
-input). Add `CHECK_STAGE=routed` for the routed netlists.
+The whole sign-off is
+
+    make -j3 signoff SIGNOFF_FLAGS=--record
+
+It builds both levels to GDS, runs `signoff` on the engine and then on the
+top (whose macros check reads the engine's run), and the project's own checks
+on the routed design: `scan-shift` (a shift through every chain of the flat
+netlist), `xcheck` (four-state reset check), `flat-timing` (both levels'
+netlists and parasitics, `func` and `shift`, SS and FF, with the clock arrival
+and skew at every engine boundary), `check-targets` (outlines, channels, pin
+edges, SLVT share, IR budget and rails) and `checks-faults` (each of them on a
+bad input). Verdicts and logs go to `build/signoff/verdicts/`. Without
+`--record`, `runs/signoff.csv` is not renewed. It took about four hours on
+this machine, most of it the top's sign-off run.
+
+Where the sign-off command cannot judge an item, the row in `signoff/pending`
+says so with a reason that starts with `tool:`. The top's IR analysis takes the
+engine's LEF with its M6 supply straps in pieces (`flow/split_supply_pins.py`),
+because the analysis draws a block's current at the middle of each supply pin
+shape. The metal is the same as in the flow's LEF.
 
 Other targets: `make cases` (regenerate the bench's cases from the model),
-`make engine-place`, `make top-place`, `make engine-pictures top-pictures`.
-The build folder is `build/`.
+`make engine-place`, `make top-place`, `make engine-pictures top-pictures`,
+`make power-sources` (the feed points of both sign-off configurations from the
+routed layouts). The build folder is `build/`.
