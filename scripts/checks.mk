@@ -172,6 +172,9 @@ flat-timing-fault:
 	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(PROJECT_ROOT)/tests/flat_timing/no_boundary.rpt \
 	  > $(FAULT_DIR)/flat_timing/no_boundary.txt; then echo "the summary passed a report without boundary clocks"; exit 1; fi
 	@cat $(FAULT_DIR)/flat_timing/no_boundary.txt
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(PROJECT_ROOT)/tests/flat_timing/no_nominal.rpt \
+	  > $(FAULT_DIR)/flat_timing/no_nominal.txt; then echo "the summary passed a report without the clocks free of derates"; exit 1; fi
+	@cat $(FAULT_DIR)/flat_timing/no_nominal.txt
 
 # ---------------------------------------------------------------------------
 # layout targets

@@ -102,7 +102,7 @@ proc unannotated_drivers {} {
 # Clock arrival at the registers on both sides of each engine boundary, from
 # the worst setup path to each endpoint across it: inputs launch at the top's
 # registers and capture in the engine, outputs the other way round.
-proc boundary_clocks {instance direction} {
+proc boundary_clocks {label instance direction} {
   set pins {}
   foreach pin [get_pins -quiet $instance/* -filter "direction == $direction"] {
     if {[get_property $pin lib_pin_name] ne "clk"} {
@@ -139,7 +139,7 @@ proc boundary_clocks {instance direction} {
     error "flat timing: no clocked path through the $direction pins of $instance"
   }
   set range {{values} {format "%.1f %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}}
-  return [format "boundary %s %s paths %d launch %s capture %s skew %s" $instance \
+  return [format "%s %s %s paths %d launch %s capture %s skew %s" $label $instance \
     [expr {$direction eq "input" ? "in" : "out"}] [llength $skew] \
     [apply $range $launch] [apply $range $capture] [apply $range $skew]]
 }
@@ -157,11 +157,20 @@ set missing [unannotated_drivers]
 puts $handle "unannotated [llength $missing] [join $missing { }]"
 if {$::env(FLAT_PROPAGATED)} {
   foreach instance $instances {
-    puts $handle [boundary_clocks $instance input]
-    puts $handle [boundary_clocks $instance output]
+    puts $handle [boundary_clocks boundary $instance input]
+    puts $handle [boundary_clocks boundary $instance output]
   }
 }
 worst_paths $handle max setup 5
 worst_paths $handle min hold 5
+# The same arrivals without the OCV derates, last, since the session's timing
+# is not used after them: launch and capture then differ by the tree alone.
+if {$::env(FLAT_PROPAGATED)} {
+  unset_timing_derate
+  foreach instance $instances {
+    puts $handle [boundary_clocks nominal $instance input]
+    puts $handle [boundary_clocks nominal $instance output]
+  }
+}
 close $handle
 file rename -force $report.new $report

@@ -22,21 +22,21 @@ def read(path):
             if not match:
                 raise ValueError(f"{path}: unparsed line: {line}")
             found[words[0]] = tuple(float(value) for value in match.groups()[1:])
-        elif words[0] == "boundary":
-            match = re.fullmatch(r"boundary (\S+) (in|out) paths (\d+) launch (\S+) (\S+) "
+        elif words[0] in ("boundary", "nominal"):
+            match = re.fullmatch(r"(?:boundary|nominal) (\S+) (in|out) paths (\d+) launch (\S+) (\S+) "
                                  r"capture (\S+) (\S+) skew (\S+) (\S+)", line)
             if not match:
                 raise ValueError(f"{path}: unparsed line: {line}")
             instance, direction, count = match.group(1), match.group(2), int(match.group(3))
-            found.setdefault("boundary", []).append(
+            found.setdefault(words[0], []).append(
                 (instance, direction, count) + tuple(float(value) for value in match.groups()[3:]))
         elif words[0] == "unannotated":
             found["unannotated"] = words[2:]
             if int(words[1]) != len(found["unannotated"]):
                 raise ValueError(f"{path}: unparsed line: {line}")
     missing = [key for key in ("mode", "setup", "hold", "unannotated") if key not in found]
-    if found.get("clocks") == "propagated" and "boundary" not in found:
-        missing.append("boundary")
+    if found.get("clocks") == "propagated":
+        missing += [key for key in ("boundary", "nominal") if key not in found]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)} line")
     return found
@@ -51,6 +51,7 @@ def main():
           f"{'hold wns':>9} {'tns':>9} {'worst':>8} {'unannotated':>11}")
     unannotated = set()
     boundaries = []
+    nominals = []
     for path in paths:
         try:
             report = read(path)
@@ -66,15 +67,23 @@ def main():
         unannotated.update(report["unannotated"])
         for row in report.get("boundary", []):
             boundaries.append((report["mode"], report["corner"]) + row)
+        for row in report.get("nominal", []):
+            nominals.append((report["mode"], report["corner"]) + row)
         if report["unannotated"]:
             failed.append(path)
     print("(ps)")
-    if boundaries:
-        print("clock arrival at the registers on both sides of each engine boundary, from the worst setup")
-        print("path to each endpoint; skew is capture minus launch")
+    titles = (
+        (boundaries, "clock arrival at the registers on both sides of each engine boundary, from the worst setup\n"
+                     "path to each endpoint, with the OCV derates (launch late, capture early); skew is capture\n"
+                     "minus launch"),
+        (nominals, "the same without the OCV derates, so that launch and capture differ by the clock tree alone"))
+    for rows, title in titles:
+        if not rows:
+            continue
+        print(title)
         print(f"{'mode':<6} {'corner':<6} {'instance':<10} {'dir':<4} {'paths':>5} "
               f"{'launch':>15} {'capture':>15} {'skew':>15}")
-        for mode, corner, instance, direction, count, *values in boundaries:
+        for mode, corner, instance, direction, count, *values in rows:
             launch, capture, skew = (f"{low:.1f}..{high:.1f}" for low, high in zip(values[::2], values[1::2]))
             print(f"{mode:<6} {corner:<6} {instance:<10} {direction:<4} {count:>5} {launch:>15} {capture:>15} {skew:>15}")
         print("(ps)")
