@@ -40,9 +40,13 @@ two-stage synchronizer (ASAP7's scan flops have no asynchronous reset).
 ``apb_presetn`` must be deasserted synchronously to ``apb_pclk``.
 
 The top's clock tree reaches each engine's ``clk`` pin early by the engine's own
-insertion delay, so both sides of every engine boundary see the same clock. An
-accelerator that checks the block flat must read each engine instance's
-netlist and parasitics (``read_spef -path u_engineN``).
+insertion delay, so both sides of every engine boundary see about the same
+clock. The tree builder balances the engine's latest register against the
+top's; after routing that left the engines' registers 35 to 50 ps early, so
+each engine's ``clk`` pin has one more buffer ahead of it. Flat timing reports
+the clock arrival at the registers on both sides of each boundary, with and
+without the OCV derates. An accelerator that checks the block flat must read
+each engine instance's netlist and parasitics (``read_spef -path u_engineN``).
 
 Test
 ====

@@ -119,6 +119,95 @@ detailed_placement
 
 # constraints again, against the built tree
 load_constraints 1 {estimate_parasitics -placement}
+
+# Hardened blocks: the tree builder places a block's clock pin so that the
+# block's latest register meets this level's registers in its estimate. Once
+# routed, this level's tree came out later than that against the blocks'
+# pins, and the engines' registers were 35 to 50 ps early against the top's
+# on both sides of their boundaries (flat timing, no derates, run P4). Each
+# block's pin therefore gets a fixed number of buffers ahead of it; the
+# report shows the estimate, which does not foretell the routed delay.
+proc clock_tree_path {view pin} {
+  set handle [open $view]
+  set text [read $handle]
+  close $handle
+  set at [string first "pin(\"$pin\")" $text]
+  if {$at < 0} {
+    error "no pin $pin in $view"
+  }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind;" $text $at]
+    if {$start < 0 || ![regexp -start $start {cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.e]+)} $text -> value]} {
+      error "no $kind rise value for $pin in $view"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc register_median {clock skip_master} {
+  set values {}
+  foreach cell [all_registers -edge_triggered -clock $clock] {
+    if {[get_property $cell ref_name] eq $skip_master} continue
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {[llength $pin] != 1} continue
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  if {![llength $values]} {
+    error "no register of clock $clock to balance a block against"
+  }
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+if {[info exists cfg(BLOCK_CLOCK_PINS)]} {
+  unset_timing_derate
+  set handle [open $reports/4_cts_block_clocks.rpt w]
+  puts $handle "block clock pins against the median register of this level: slow corner, no derates,"
+  puts $handle "placement estimate; the block's middle register is the mean of its view's least and"
+  puts $handle "greatest clock tree path (ps)"
+  foreach pair $cfg(BLOCK_CLOCK_PINS) {
+    lassign [split $pair :] block_master pin
+    set view ""
+    foreach lib $::env(FLOW_LIBS) {
+      if {[string match "${block_master}_*.lib" [file tail $lib]]} {
+        set view $lib
+      }
+    }
+    if {$view eq ""} {
+      error "no timing view of $block_master in FLOW_LIBS"
+    }
+    set inside [clock_tree_path $view $pin]
+    set target [register_median $cfg(BLOCK_CLOCK) $block_master]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $block_master} continue
+      set name [$inst getName]
+      set before [get_property [get_pins $name/$pin] arrival_max_rise]
+      lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+      lassign [outside_point [$inst getBBox] $pin_x $pin_y [expr {round($cfg(MACRO_BUFFER_GAP) * $dbu)}]] x y
+      for {set added 0} {$added < $cfg(BLOCK_CLOCK_BUFFERS)} {incr added} {
+        insert_buffer -buffer_cell $cfg(BLOCK_CLOCK_BUFFER) -load_pins [get_pins $name/$pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      }
+      estimate_parasitics -placement
+      set after [get_property [get_pins $name/$pin] arrival_max_rise]
+      puts $handle [format "%s/%s median register %.1f block middle %.1f pin %.1f, with %d buffers %.1f, middle early by %.1f" \
+        $name $pin $target $inside $before $added $after [expr {$target - $after - $inside}]]
+    }
+  }
+  close $handle
+  # the new buffers' nets are clock nets, and the derates come back with the SDC
+  foreach net [$block getNets] {
+    if {[string match *_clock_delay* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  global_connect
+  detailed_placement
+  load_constraints 1 {estimate_parasitics -placement}
+}
 repair_constraints
 set macro_pins [macro_clock_pins $cfg(MACRO_CLOCK_PINS)]
 estimate_parasitics -placement
