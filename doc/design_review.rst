@@ -47,8 +47,8 @@ DR10         Frame and block limits compared 16-bit         medium   Saturating 
 DR11         The restart loop could not stay in the band,   low      Macros flipped so ``addr_in`` and ``clk``    placed-timing record of the loop's
              since ``rd_out`` and ``addr_in`` lie 80 um              face the band; rotator and comparator at     paths
              apart on each SRAM.                                     the ``rd_out`` end.
-DR12         The engine's IR analysis fed at every M6 pin   medium   The engine is fed only where the top's M7    engine IR in runs P2 to P4, top IR
-             misses the drop along M6 between M7 straps.             straps cross its M6 straps.                  in runs P3 and P4
+DR12         The engine's IR analysis fed at every M6 pin   medium   The engine is fed only where the top's M7    engine IR in runs P2 to P5, top IR
+             misses the drop along M6 between M7 straps.             straps cross its M6 straps.                  in runs P3 to P5
 DR13         The limits set ``cells`` at twice the          medium   Not adopted: the sizes are estimates, the    cell counts against 26,000 and
              estimate, so the size check passes three                locked figure is a ceiling against runaway   12,000 in the run table
              times the estimate.                                     synthesis.
@@ -65,7 +65,7 @@ R3           A block staged behind back-pressure could run  medium   The samplin
                                                                      ENGINE_CTRL only while STATUS shows the
                                                                      engines idle, and busy covers staged and
                                                                      queued data.
-R4           The top's IR analysis had no load for the      medium   Each engine's power from its own run is      top IR in runs P3 and P4, with each
+R4           The top's IR analysis had no load for the      medium   Each engine's power from its own run is      top IR in runs P3 to P5, with each
              engines (208 mW of macros alone).                       added at the top, drawn through its M6       engine's 98 mW along its M6 straps
                                                                      straps.
 R5           Valid and ready registered on both sides       medium   One rule for both engine handshakes: a       every bench run with back-pressure;

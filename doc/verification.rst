@@ -118,21 +118,24 @@ Coverage
 
 Sign-off measures line and branch coverage of all runs together at each level
 (``signoff run ... --only coverage``), against a floor of 90% of each. From
-RTL freeze on, ``make coverage`` runs it for both levels in CI. In the engine's
-run of RTL freeze (run P3), 644 of 645 lines (99.8%) and 285 of 286 branches
-(99.7%) were covered. The one line left is the issue stage's default case
-(``rtl/engine/lzms_issue.sv``, line 162), which no state reaches.
+RTL freeze on, ``make coverage`` runs it for both levels in CI. In the
+sign-off runs of P5, the engine's runs covered 644 of 645 lines (99.8%) and
+285 of 286 branches (99.7%), and the top's 1,037 of 1,038 lines (99.9%) and
+447 of 448 branches (99.8%). At both levels the one line left is the issue
+stage's default case (``rtl/engine/lzms_issue.sv``, line 162), which no state
+reaches.
 
 Mutants
 =======
 
 The sign-off mutant check of the engine (``signoff run
-signoff/lzms_engine.toml --only mutants``, mutants in ``u_engine0``) caught 27
-of 30 drawn mutants and 18 of 20 in control logic. The same check of the top
-(``signoff/lzms_top.toml``) caught 29 of 30 and 19 of 20. Both runs used this
-testbench and these cases while the engine RTL was still being changed for
-timing, so a later draw can differ. The survivors are listed below by their
-expression, with the reason why no test at the ports can see them.
+signoff/lzms_engine.toml``, mutants in ``u_engine0``) caught 27 of 30 drawn
+mutants and 18 of 20 in control logic. The same check of the top
+(``signoff/lzms_top.toml``) caught 29 of 30 and 19 of 20. These are the
+figures of the whole sign-off runs of P4 and P5, on the frozen RTL; the
+earlier runs on changing RTL gave the same counts. The survivors of both
+draws are listed below by their expression, with the reason why no test at
+the ports can see them.
 
 ====================================== ====== ========== ======================================
 mutant                                 level  change     reason

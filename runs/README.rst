@@ -7,22 +7,30 @@ Slack is at the SS corner (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. Until the clock tree is built, clocks are ideal and wires are
 estimated from placement. Area is standard-cell area without taps and macros.
 
-======== ========== ============ ============= ========== ======== ======== ========= ===== =========
-run      commit     level        stage reached WNS (ps)   TNS (ps) hold     overflow  DRC   area um2
-======== ========== ============ ============= ========== ======== ======== ========= ===== =========
-P1       7b334bc    lzms_engine  detailed      0 (+1.3)   0        not run  not run   --    3,732
+======== ========== ============ ============= ========== ======== ======== ========= ======== =========
+run      commit     level        stage reached WNS (ps)   TNS (ps) hold     overflow  DRC      area um2
+======== ========== ============ ============= ========== ======== ======== ========= ======== =========
+P1       7b334bc    lzms_engine  detailed      0 (+1.3)   0        not run  not run   --       3,732
                                  placement
-P1       7b334bc    lzms_top     detailed      0 (+0.8)   0        not run  not run   --    2,416
+P1       7b334bc    lzms_top     detailed      0 (+0.8)   0        not run  not run   --       2,416
                                  placement
-P2       7aa6ae1    lzms_engine  sign-off      0 (+116.4) 0        +12.8    2 gcells, 0     4,118
+P2       7aa6ae1    lzms_engine  sign-off      0 (+116.4) 0        +12.8    2 gcells, 0        4,118
                                  (routed)                          cleared
-P2       00f7afa    lzms_top     routed        0 (+178.2) 0        +11.4    1 gcell,  0     3,036
+P2       00f7afa    lzms_top     routed        0 (+178.2) 0        +11.4    1 gcell,  0        3,036
                                                                    cleared
-P3       f7c7a59    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0     4,040
+P3       f7c7a59    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0        4,040
                                                                    cleared
-P3       f7c7a59    lzms_top     sign-off, in  0 (+146.0) 0        +16.6    3 gcells, --    --
+P3       f7c7a59    lzms_top     sign-off, in  0 (+146.0) 0        +16.6    3 gcells, --       --
                                  parts                             cleared
-======== ========== ============ ============= ========== ======== ======== ========= ===== =========
+P4       b3c1a4c    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0        4,040
+                                 (make)                            cleared
+P4       b3c1a4c    lzms_top     sign-off      0 (+158.0) 0        +16.3    0         16,942   2,895
+                                 (make)                                     M4.W.3
+P5       d36c0bd    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0        4,040
+                                 (make)                            cleared
+P5       d36c0bd    lzms_top     sign-off      0 (+130.5) 0        +16.4    0         16,942   2,928
+                                 (make)                                     M4.W.3
+======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Records:
 
@@ -32,3 +40,9 @@ Records:
   sign-off runs, and what the first run's misses led to.
 * ``p3_rtl_freeze.rst``: the last RTL change, RTL freeze, and the fixes of the
   top's first sign-off run, checked on the rebuilt design.
+* ``p4_make_signoff.rst``: the first ``make signoff`` from a clean checkout,
+  and the boundary clock skew that led to P5.
+* ``p5_make_signoff.rst``: ``make signoff`` with one buffer ahead of each
+  engine's clock pin; the recorded figures of ``runs/signoff.csv``. The top's
+  DRC column counts the M4.W.3 markers that ``signoff/pending`` lists with a
+  ``tool:`` reason.

@@ -11,10 +11,14 @@ with 54 SRAM macros.
 
 ![lzms_top routed](runs/lzms_top_routed.png)
 
-The design is **not signed off**. Both levels are built from the frozen RTL
-to GDS (run P3, see `runs/README.rst`). The engine's last whole sign-off run
-(P3) passed all checks but `record`; the top has been run in parts, and its
-whole run through `make signoff` is the next run, P4.
+The design is **not signed off**. Run P5, `make signoff` from a clean
+checkout of commit `d36c0bd`, built both levels from the frozen RTL to GDS.
+The engine's sign-off run ended SIGNOFF PASS. The top's ended SIGNOFF OPEN (28 checks passed):
+its only open check is `drc`, whose one failing rule, M4.W.3, stands in
+`signoff/pending` with a reason that starts with `tool:` (the markers lie
+inside the SRAM macros within the engines, which the engine's own run takes as
+black boxes and the top's run does not). The project's own checks all passed
+in the same run. See `runs/README.rst` and `runs/p5_make_signoff.rst`.
 
 ## RTL freeze
 
@@ -29,14 +33,27 @@ engine's 164.160 x 229.824 um (37,728 um2) and the top's 698.760 x 349.380 um
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | bench, `8852b6b` |
-| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.176 ns | at least 0 | +82.0 ps, routed, extracted | P3 sign-off, `f7c7a59` |
-| engine hold slack, every corner | at least 0 | +10.3 ps | P3 sign-off, `f7c7a59` |
-| flat setup / hold, `func`, SS | at least 0 | +72.1 / +9.9 ps | P3 flat timing, `f7c7a59` |
-| engine outline | 1:1.4, 46% utilization | 164.16 x 229.824 um, 44.91% routed | P3, `f7c7a59` |
-| top outline | 2:1, channels at most 10 um | 698.76 x 349.38 um, channels at most 10.000 um | P3, `f7c7a59` |
-| SLVT share of cells | at most 35% | engine 1.3%, top 2.6% | P3, `f7c7a59` |
-| engine power, workload | recorded | 98.0 mW | P3 sign-off, `f7c7a59` |
+| throughput, incompressible input, four engines | at least 3,187 MB/s | 3,201.8 MB/s (bench, workload run) | P5 sign-off, `d36c0bd` |
+| throughput, whole blocks one engine at a time | recorded only | 1,098 MB/s (bench, bursts run) | P5 sign-off, `d36c0bd` |
+| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.176 ns | at least 0 | +82.0 ps, routed, extracted | P5 sign-off, `d36c0bd` |
+| engine hold slack, every corner | at least 0 | +10.3 ps (FF) | P5 sign-off, `d36c0bd` |
+| top setup slack at SS (engines by their views) | at least 0 | +130.5 ps | P5 sign-off, `d36c0bd` |
+| top hold slack, every corner | at least 0 | +16.4 ps (FF) | P5 sign-off, `d36c0bd` |
+| APB clock, 10 ns, 300 ps uncertainty | at least 0 | within the top's setup and hold figures above, which take every clock | P5 sign-off, `d36c0bd` |
+| flat setup / hold, `func`, SS and FF | at least 0 | setup +72.1 ps (SS), hold +10.1 ps (FF), every net annotated | P5 flat timing, `d36c0bd` |
+| clock skew across the engine boundaries, no derates, SS | the same clock on both sides | -43.0 to +22.2 ps into the engines; at most +4.6 ps out of them | P5 flat timing, `d36c0bd` |
+| engine static IR drop per rail | 0.6% | VDD 0.450%, VSS 0.388% | P5 sign-off, `d36c0bd` |
+| top static IR drop per rail | 1.4% | VDD 0.765%, VSS 0.762% | P5 sign-off, `d36c0bd` |
+| engine and top IR together | at most 2% | VDD 1.215%, VSS 1.149% | P5 check-targets, `d36c0bd` |
+| power, workload (the top with the engines' own figures) | recorded | engine 98.0 mW, top 428.1 mW (TT; the four engines 391.9 mW of it) | P5 sign-off, `d36c0bd` |
+| SLVT share of cells | at most 35% | engine 1.3%, top 2.2% | P5 check-targets, `d36c0bd` |
+| engine outline | 1:1.4, 46% utilization | 164.160 x 229.824 um, 44.91% routed | P5 check-targets, `d36c0bd` |
+| top outline | 2:1, channels at most 10 um | 698.760 x 349.380 um, channels 9.960 to 10.000 um | P5 check-targets, `d36c0bd` |
+| engine cells (estimate 26,000) | ceiling 52,000 | 20,064 synthesized | P5 sign-off, `d36c0bd` |
+| top's own cells (estimate 12,000) | ceiling 24,000 | 11,762 synthesized | P5 sign-off, `d36c0bd` |
+| coverage, all runs | 90% of lines and branches | engine 99.8% / 99.7%, top 99.9% / 99.8% | P5 sign-off, `d36c0bd` |
+| mutants caught | sign-off's floor | engine 27 of 30, top 29 of 30 | P5 sign-off, `d36c0bd` |
+| routing | no overflow, no router violations | both levels 0 and 0 | P5, `d36c0bd` |
 
 ## Layout of the repository
 
@@ -87,8 +104,8 @@ netlists and parasitics, `func` and `shift`, SS and FF, with the clock arrival
 and skew at every engine boundary), `check-targets` (outlines, channels, pin
 edges, SLVT share, IR budget and rails) and `checks-faults` (each of them on a
 bad input). Verdicts and logs go to `build/signoff/verdicts/`. Without
-`--record`, `runs/signoff.csv` is not renewed. It took about four hours on
-this machine, most of it the top's sign-off run.
+`--record`, `runs/signoff.csv` is not renewed. On this machine it took about
+75 minutes (run P5), most of it the top's sign-off run.
 
 Where the sign-off command cannot judge an item, the row in `signoff/pending`
 says so with a reason that starts with `tool:`. The top's IR analysis takes the
