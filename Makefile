@@ -88,7 +88,8 @@ signoff-top: top-all signoff-engine
 	$(call signoff_level,lzms_top)
 
 # Own checks: those on the routed netlists run beside the top's sign-off, and
-# the targets' check, which reads both sign-off reports, after it.
+# the targets' check and the DRC markers' check, which read the sign-off
+# reports, after it.
 signoff-own: top-all
 	@mkdir -p $(SIGNOFF_VERDICTS)
 	$(MAKE) -k CHECK_STAGE=routed scan-shift xcheck flat-timing checks-faults \
@@ -96,8 +97,8 @@ signoff-own: top-all
 	grep -h -E '^(scan_shift|xcheck|flat_timing|check_targets):' $(SIGNOFF_VERDICTS)/own.log || true
 
 signoff-targets: signoff-engine signoff-top
-	$(MAKE) CHECK_STAGE=routed check-targets > $(SIGNOFF_VERDICTS)/targets.log 2>&1; \
-	  echo "$$?" > $(SIGNOFF_VERDICTS)/targets.status; tail -14 $(SIGNOFF_VERDICTS)/targets.log
+	$(MAKE) -k CHECK_STAGE=routed check-targets drc-markers > $(SIGNOFF_VERDICTS)/targets.log 2>&1; \
+	  echo "$$?" > $(SIGNOFF_VERDICTS)/targets.status; tail -16 $(SIGNOFF_VERDICTS)/targets.log
 
 signoff: signoff-own signoff-targets
 	@status=0; for part in lzms_engine lzms_top own targets; do \

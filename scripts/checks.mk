@@ -34,8 +34,8 @@ CHECK_CHAINS         ?= $(TOP)/reports/scan_chains.rpt
 
 # The checks take the layout's outputs as they find them and never ask make
 # to build them, so that no run here writes into the levels' folders.
-.PHONY: scan-shift xcheck flat-timing check-targets checks-faults \
-  scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault
+.PHONY: scan-shift xcheck flat-timing check-targets checks-faults drc-markers \
+  scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault drc-markers-fault
 
 # ---------------------------------------------------------------------------
 # scan shift
@@ -217,4 +217,25 @@ check-targets-fault:
 	test $$cases -ge 8 || { echo "only $$cases bad inputs"; status=1; }; \
 	exit $$status
 
-checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault
+# The top's sign-off run takes only the top's own macros as black boxes, so
+# M4.W.3 reports the supply bars of the SRAMs inside the engines, which the
+# engine's run takes as black boxes (signoff/pending, tool: row). This check
+# stands in for that rule at the top: every marker must lie inside one of
+# those SRAMs' footprints.
+drc_markers = $(PYTHON) $(PROJECT_ROOT)/scripts/drc_markers.py --violations $(1) --rule M4.W.3 \
+  --top-def $(CHECK_TOP_DEF) --block-def $(CHECK_ENGINE_DEF) --block-master lzms_engine \
+  --macros $(ENGINE_MACROS) --lef $(call macro_lefs,$(ENGINE_MACROS)) $(ENGINE_LEF)
+
+drc-markers:
+	@mkdir -p $(CHECK_DIR)
+	@$(call drc_markers,$(SIGNOFF_REPORTS)/lzms_top/drc/violations.txt) > $(CHECK_DIR)/drc_markers.txt; \
+	  status=$$?; cat $(CHECK_DIR)/drc_markers.txt; exit $$status
+
+# a marker in the top's logic strip must fail it
+drc-markers-fault:
+	@mkdir -p $(FAULT_DIR)/drc_markers
+	@if $(call drc_markers,$(PROJECT_ROOT)/tests/drc/outside.txt) > $(FAULT_DIR)/drc_markers/outside.txt; then \
+	  cat $(FAULT_DIR)/drc_markers/outside.txt; echo "drc_markers passed a marker outside the macros"; exit 1; fi
+	@cat $(FAULT_DIR)/drc_markers/outside.txt
+
+checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault drc-markers-fault

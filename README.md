@@ -102,13 +102,20 @@ on the routed design: `scan-shift` (a shift through every chain of the flat
 netlist), `xcheck` (four-state reset check), `flat-timing` (both levels'
 netlists and parasitics, `func` and `shift`, SS and FF, with the clock arrival
 and skew at every engine boundary), `check-targets` (outlines, channels, pin
-edges, SLVT share, IR budget and rails) and `checks-faults` (each of them on a
-bad input). Verdicts and logs go to `build/signoff/verdicts/`. Without
+edges, SLVT share, IR budget and rails), `drc-markers` (see below) and
+`checks-faults` (each of them on a bad input). Verdicts and logs go to `build/signoff/verdicts/`. Without
 `--record`, `runs/signoff.csv` is not renewed. On this machine it took about
 75 minutes (run P5), most of it the top's sign-off run.
 
 Where the sign-off command cannot judge an item, the row in `signoff/pending`
-says so with a reason that starts with `tool:`. The top's IR analysis takes the
+says so with a reason that starts with `tool:`. The one such row is the top's
+DRC rule M4.W.3, whose markers lie inside the SRAM macros within the engines:
+the engine's run takes those macros as black boxes and the top's run does
+not. `make drc-markers` stands in for that rule at the top: it passes only if
+every M4.W.3 marker of the top's sign-off run lies inside the footprint of one
+of those macros (`make drc-markers-fault` shows it failing on a marker in the
+logic strip). On the reports of run P5, run after it, all 16,942 markers lay
+inside; `make signoff` runs it from then on. The top's IR analysis takes the
 engine's LEF with its M6 supply straps in pieces (`flow/split_supply_pins.py`),
 because the analysis draws a block's current at the middle of each supply pin
 shape. The metal is the same as in the flow's LEF.
