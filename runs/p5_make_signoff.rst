@@ -121,6 +121,10 @@ Open
 ====
 
 * ``drc`` of the top: the M4.W.3 row with its ``tool:`` reason, above.
+  ``make drc-markers`` (commit ``8391ed1``), run on this run's reports after
+  it ended, found all 16,942 markers inside the footprints of the engines'
+  SRAM macros (42 of the 48 footprints hold some; the deck ran on 490 of
+  2,450 windows), and none elsewhere.
 * The boundary skew is within the range above, not zero: the one buffer is a
   fixed count, set from P4's routed measurement, since the placement estimate
   at the tree step does not foretell the routed delay of the top's tree.
