@@ -32,6 +32,22 @@ P5       d36c0bd    lzms_top     sign-off      0 (+130.5) 0        +16.4    0   
                                  (make)                                     M4.W.3
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
+Cells at synthesis, against the estimates of 26,000 for the engine and
+12,000 for the top's own logic (the specification's limits are ceilings of
+twice those, DR13). P1 counts from its record, P2 and P3 from the engine's
+sign-off runs, P4 and P5 from both levels' sign-off runs; ``--`` is a count
+that no run recorded.
+
+======== ============ ============
+run      lzms_engine  lzms_top
+======== ============ ============
+P1       19,755       11,899
+P2       20,076       --
+P3       20,064       --
+P4       20,064       11,762
+P5       20,064       11,762
+======== ============ ============
+
 Records:
 
 * ``p1_trial_placement.rst``: the first synthesis and placement of both levels
