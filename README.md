@@ -89,8 +89,9 @@ the engine, which stop on an illegal macro or an unconnected supply (shown on
 bad inputs), the floorplan check (and the check on a bad input), equivalence
 of the synthesized netlists with the RTL at both levels, and `signoff run
 --early` on the placed engine and on the top's netlist. Since the top is built
-against the engine's views, CI also routes the engine. A clean clone took
-about 25 minutes.
+against the engine's views, CI also routes the engine. A clean clone of
+commit `8c5647a` took 14 minutes on this machine (`.ci/run` with an empty
+HOME).
 
 The whole sign-off is
 
