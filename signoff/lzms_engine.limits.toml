@@ -26,3 +26,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at RTL freeze: cells, taps and macros of about 16,560 um2 at 46%
+# utilization need a core of about 36,000 um2 at 1:1.4
+[[goal]]
+figure = "die_area_um2"
+max = 37000

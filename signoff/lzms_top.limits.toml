@@ -75,3 +75,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_incompressible_mbps"
 min = 3187
+
+# outline at RTL freeze: four engines of at most 37,000 um2 in a row, channels
+# of at most 10 um, the strip below, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 240000
