@@ -34,7 +34,7 @@ Causes and fixes
   5.4 um, so the current enters along the straps, as the engine draws it.
 * Channel west of ``u_engine0``: 10.014 um, since the core was rounded up to
   whole sites. Rounded down, it is 9.96 um.
-* Flat timing: laypnr's ``read_spef -path`` left the engines' scan-out chain
+* Flat timing: the layout tool's ``read_spef -path`` left the engines' scan-out chain
   nets without parasitics. OpenSTA runs the flat sessions now, with every net
   annotated, and reports the clock arrival and skew at the registers on both
   sides of each engine boundary.
