@@ -33,10 +33,11 @@ being searched, and the per-block overhead is at most 16 cycles.
 Function
 ========
 
-The function of an engine is fixed by this section alone. Back-pressure,
+The function of an engine is fixed by this section alone, and in a revision
+after netlist freeze by that revision's section as well. Back-pressure,
 staging and window-write timing change when a sequence leaves, never which
 sequences leave. The reference model (``model/lzms_model.py``) implements this
-section and nothing else.
+section and nothing else, with the revisions after netlist freeze as options.
 
 Positions
 ---------
@@ -156,8 +157,9 @@ score). It accepts ``p`` when ``s0`` exists and
 Otherwise it *defers*: ``p`` becomes a literal and the selector visits
 ``p + 1``. The scores of ``p + 1`` and ``p + 2`` are taken with the repeat
 offsets and literal start in force at ``p``, which is how the pipeline issues
-them ahead of the decision (so their ``LL`` is never 0). The base revision has ``M1 = M2 = 1`` (any gain defers). The
-``margin`` revision sets ``M1 = 4`` and ``M2 = 7``.
+them ahead of the decision (so their ``LL`` is never 0). The base has ``M1 =
+M2 = 1``, so any gain defers. The ``margin`` revision changes the two margins
+and nothing else (Revisions after netlist freeze).
 
 Match length and extension
 --------------------------
@@ -401,55 +403,87 @@ Floorplan
 Engine
 ------
 
-The engine is a rectangle of width to height 1:1.4. The macros take 12,360
-um2 (eight window macros of 16.72 x 84 um and four register files of 8.36 x
-33.6 um). At 46% utilization of cells, taps and macros over the core, with the
-cells of the first placement (3,732 um2 of cells and about 150 um2 of taps in
-run P1) grown by about 20% for the tree, hold buffers and repair, the planning
-outline is 164.16 x 229.82 um.
+The engine is a rectangle of width to height 1:1.4, and its core is used to
+46%, counting cells, taps and macros. The macros take 12,360 um2 (eight window
+macros of 16.72 x 84 um and four register files of 8.36 x 33.6 um). The
+planning outline (164.16 x 229.82 um) came from the cells of the first
+placement (3,732 um2 of cells and about 150 um2 of taps in run P1), grown by
+about 20% for the tree, hold buffers and repair.
 
-At RTL freeze the outline was set from the routed design of run P3. Its cells,
-taps and macros take 16,560 um2, so 46% utilization asks for a core of about
-36,000 um2 at 1:1.4. The planning outline gives a core of 162.00 x 227.61 um
-(36,873 um2) and 44.9% utilization, within two points of the target, so it
-stands as the engine's outline:
+At RTL freeze the outline is set from the routed engine of run P5. Its cells,
+taps and macros take 16,560 um2, so 46% asks for a core of 36,000 um2. With
+margins of 1.08 um and the die at 1:1.4, a die 162.216 um wide gives a core of
+160.056 x 224.91 um (2,964 sites by 833 rows, 35,998 um2) and 46.0%. The routed
+engine is held to 46% within 0.5 points, which leaves room for about 180 um2 of
+cells either way, more than the tree and repair moved between the runs so far.
 
 =============== ======================= ============
 level           die (um)                die area
 =============== ======================= ============
-``lzms_engine`` 164.160 x 229.824       37,728 um2
-``lzms_top``    698.760 x 349.380       244,133 um2
+``lzms_engine`` 162.216 x 227.102       36,839 um2
+``lzms_top``    690.984 x 345.492       238,728 um2
 =============== ======================= ============
 
 The eight window macros sit in two rows, north and south. A row holds two
 window copies, and each copy is a pair of macros (bank 0 and bank 1) mirrored so
-that their pin edges face a channel of 22 um between them. The macros of the
-north row are flipped so that ``addr_in`` and ``clk`` face the band between the
-rows. The rotator and comparator of each copy sit in its channel at the
-``rd_out`` end. The hash way copies form the north row and the repeat copies the
-south row. The band holds issue, scorer, selector, repeat offsets and emitter, so
-the restart loop runs from the band to the far end of each channel and back. A
-west column of about 48 um holds the port registers, the line store, the hash
-unit with its four register files, and the sequence queue. All pins lie on the
-west edge, in its lower 120 um, which faces the top's strip. The engine routes
-on M1 to M6, and its grid ends in M6 straps, which are its supply pins.
+that their pin edges face a channel between them. The macros of the north row
+are flipped so that ``addr_in`` and ``clk`` face the band between the rows. The
+rotator and comparator of each copy sit in its channel at the ``rd_out`` end.
+The hash way copies form the north row and the repeat copies the south row.
+The band holds issue, scorer, selector, repeat offsets and emitter, so the
+restart loop runs from the band to the far end of each channel and back. The
+west column holds the port registers, the line store, the hash unit with its
+four register files, and the sequence queue. All pins lie on the west edge, in
+its lower 120 um, which faces the top's strip. The engine routes on M1 to M6,
+and its grid ends in M6 straps, which are its supply pins.
+
+The parts of the outline follow from the macros and the wiring:
+
+* The two macro rows take 2 x 84 um of the core's height, so the band is
+  224.91 - 168 = 56.9 um tall. Its cells (2,235 um2 in run P5) fill 35% of it.
+* A pair channel is sized by the wires that leave it for the band. The
+  busiest one (the south-west repeat copy) had 623 nets through its mouth in
+  run P5. A channel of 22 um holds 611 M3 and 458 M5 tracks, and with the M5
+  straps taken out and a quarter of each layer kept back for the detailed
+  router, about 780 remain, so the mouth is 80% full. At 18 um it would be
+  full.
+* A pair is then 2 x 16.72 + 22 = 55.44 um wide, and two pairs take 110.88 um.
+  The west column is what is left, 160.056 - 110.88 = 49.2 um. It holds the
+  register files' column (8.36 um and its keep-out) and 1,019 um2 of cells
+  (run P5), 19% of its free area, and its height carries the 120 um pin span.
 
 Top
 ---
 
 The top is a rectangle of width to height 2:1. Its width is the four engines
-(4 x 164.16 um), four channels of 10 um (the west one 9.96 um, since the core
-is a whole number of sites) and margins of 1.08 um, so the die is 698.76 x
-349.38 um (244,133 um2), and the strip below the engines is 117.4 um tall.
+(4 x 162.216 um), four channels of 10 um (the west one 9.96 um, since the core
+is a whole number of sites) and margins of 1.08 um, so the die is 690.984 x
+345.492 um (238,728 um2), and the strip below the engines is about 116 um tall.
 The four engines stand in a row along the north edge, in the same orientation,
 with channels of at most 10 um between them and west of ``u_engine0``. The
 top's own logic fills a strip along the south edge. Each staging buffer sits
-below its engine's pin corner, and the two sequence buffers sit mid-strip. The
+6 um below its engine's pin corner, and the two sequence buffers sit
+mid-strip. The corridor between an engine and its staging buffer holds no cells
+for 20 um from the west edge of the engine's channel, because the engine's port
+wires leave the channel there and turn along it. The
 streams take the south edge in the entropy block's pin order (Rajkot-LZMS pin
-order). APB, clocks, reset and scan enter mid-north and run down the channel
-between ``u_engine1`` and ``u_engine2``. The top routes on M1 to M7 and crosses
-the engines only on M7. Its M7 straps cover the whole die and are its supply
-pins.
+order). The top routes on M1 to M7 and crosses the engines only on M7. Its M7
+straps cover the whole die and are its supply pins.
+
+APB, clocks, reset and scan (103 pins) enter on the north edge on M7, spread
+over 80 um above the middle of ``u_engine1``, and run straight down over it to
+the strip. They do not use a channel. The channel west of ``u_engine2`` already
+carries that engine's 249 port wires from the strip up to its pin span: in 10
+um, M3 and M5 give about 350 vertical tracks once the M5 straps and the
+detailed router's quarter are taken out, so the engine's wires fill 70% of its
+lower 120 um. The 103 pins would then need M7 along the whole channel, where
+one pair of M7 straps leaves about 100 usable tracks, which is too few. Over an
+engine, M7 is free apart from the top's straps (two of 0.544 um every 10.8 um),
+so the 80 um span holds about 1,100 usable tracks, and the pins take less than
+a tenth of them. ``clk`` takes the same way, a single M7 wire of about 230 um
+to the root of the top's tree in the strip below ``u_engine1``. An earlier
+layout with the pins in the channel between ``u_engine1`` and ``u_engine2``
+overflowed its tracks at global route (flow settings of the top, pins).
 
 Budgets
 =======
@@ -499,3 +533,138 @@ the project has its own models (``sim/macros``): a write overwrites the word,
 a read returns the old word one cycle later, and the output holds while the
 macro is idle. The register file's read of a word being written in the same
 cycle returns the old word.
+
+Revisions after netlist freeze
+==============================
+
+Two functional revisions follow the netlist freeze, ``margin`` and
+``blockrep``. Each is taken from the frozen base on its own, so neither
+contains the other, and each changes the engine alone. The two sections below
+are the whole of each revision's function. Where they are silent, the Function
+section holds unchanged. How each revision is built is in the revision plan
+(Rajkot-LZMS revision plan).
+
+Deferral margin (``margin``)
+----------------------------
+
+In the base, the selector defers ``p`` for any gain at ``p + 1`` or ``p + 2``,
+even one point. A deferral turns ``p`` into a literal, and a match one byte
+later that scores a point or two more rarely pays for it. The ``margin``
+revision defers only for a clear gain:
+
+========= ============ ======== ============
+position  gain         base     ``margin``
+========= ============ ======== ============
+``p + 1`` ``s1 - s0``  M1 = 1   M1 = 4
+``p + 2`` ``s2 - s0``  M2 = 1   M2 = 7
+========= ============ ======== ============
+
+``p`` defers when ``s1 - s0 >= M1`` or ``s2 - s0 >= M2``, and is otherwise
+accepted if it has a score. The scores are those of Lazy selection, taken with
+the repeat offsets and literal start in force at ``p``. The rules below settle
+the edges, and apart from the margins' values they hold in the base as well:
+
+* The margins are inclusive. A gain of exactly 3 at ``p + 1`` accepts ``p``,
+  unless ``p + 2`` defers it, and a gain of exactly 4 defers it. At ``p + 2``
+  a gain of 6 accepts and 7 defers.
+* A later position without a score has no gain and never defers ``p``. A
+  lower score does not either.
+* A position without a score becomes a literal whatever the margins.
+* After a deferral the selector visits ``p + 1`` and compares it with
+  ``p + 2`` and ``p + 3``, with the same margins and against the score of
+  ``p + 1``. Nothing of the earlier comparison is kept. A deferral changes
+  neither the repeat offsets nor the literal start, so the scores already taken
+  stand.
+* Only searchable positions have scores (Positions). At ``p = E - 4`` only
+  ``p + 1`` can defer ``p``, and at ``p = E - 3``, the block's last searchable
+  position, nothing can. The length at ``p + 1`` is cut at the block's end like
+  any other, so at ``E - 3`` it is at most 4, even where the next block's bytes
+  would continue the match.
+
+In the first example a frame's first block holds ``PQRS`` at 40, ``QRSTU`` at
+10 and ``PQRSTU`` at 80, and its other bytes match nothing. At ``p = 80`` the
+best candidate has distance 40 and length 4, with ``OV`` 43 of 6 bits, so ``s0
+= 16 - 6 = 10``. At 81 it has distance 71 and length 5, with ``OV`` 74 of 7
+bits, so ``s1 = 20 - 7 = 13``, and 82 scores 9. The gain at ``p + 1`` is 3. The
+base defers and emits (``LL`` 81, ``ML`` 5, ``OV`` 74, ``OFF`` 71), and
+``margin`` accepts 80 and emits (80, 4, 43, 40). With ``QRSTU`` at 51 instead,
+81 scores 20 - 6 = 14, the gain is 4, and both revisions take 81.
+
+The table gives that example and five more, with the scores of ``p`` to ``p +
+3`` (a dash where the position has no score or does not matter):
+
+========================= ==== ==== ==== ==== ========= ============
+example                   s0   s1   s2   s3   base      ``margin``
+========================= ==== ==== ==== ==== ========= ============
+gain 3 at ``p + 1``       10   13   9    \-   takes 81  takes 80
+gain 4 at ``p + 1``       10   14   10   \-   takes 81  takes 81
+gain 6 at ``p + 2``       10   \-   16   12   takes 82  takes 80
+gain 7 at ``p + 2``       9    \-   16   12   takes 82  takes 82
+after a deferral          9    14   17   13   takes 82  takes 81
+block end, ``p = E - 4``  9    12   \-   \-   takes 92  takes 91
+========================= ==== ==== ==== ==== ========= ============
+
+Every example has ``p = 80`` but the last. After the deferral in the fifth,
+``margin`` measures 82 against the 14 of 81, a gain of 3, and takes 81,
+although 82 lies 8 above 80. In the last, the block ends at ``E = 95`` and
+``p = 91``. The candidate of 92 is cut to 4 bytes, 93 is not searchable, and a
+gain of 3 leaves 91 to ``margin``.
+
+Independent blocks (``blockrep``)
+---------------------------------
+
+The ``blockrep`` revision lets software start a block's repeat offsets afresh
+without starting a new frame, so that the block's offset values depend on no
+earlier block. It defines ENGINE_CTRL bit 2, BLOCK_REPEATS (interface
+specification, Registers). In the base and in ``margin`` the bit is reserved
+and has no effect.
+
+When bit 2 is set at a block's start, the repeat offsets become 1, 4 and 8
+before the block's first position is scored. Nothing else changes: history,
+hash table, literal start and sequences follow the base. The bit is taken at
+the same point as bits 0 and 1, when the engine takes the block's first line
+from its staging buffer, and the rule for changing ENGINE_CTRL applies to it
+unchanged.
+
+Against the other events at a block's start:
+
+* A new frame (``raw_tuser``) resets the offsets anyway. With bit 2 as well
+  they are reset once, to the same 1, 4 and 8.
+* Bit 1 is independent. Bit 1 limits the history to the block and bit 2
+  resets the offsets, and all four combinations are allowed.
+* With bit 0 clear the block has no match and leaves as its end record alone,
+  but bit 2 still resets the offsets, so the next block starts from 1, 4 and 8.
+* A block of fewer than four bytes has no match either, and its bit 2 resets
+  the offsets for the next block in the same way.
+* A block that follows a partial line of the same frame is a protocol error
+  (History start). The history restarts and the error is counted as in the
+  base, which keeps the offsets. With bit 2 set on that block they are reset
+  as well.
+* A block with bit 2 clear goes on with the offsets that the engine's previous
+  block left, as in the base, even if that block had bit 2 set.
+
+The offset values of a block with bit 2 set are coded against 1, 4 and 8 at
+its start. A Zstandard decoder carries its repeat offsets across the
+compressed blocks of a frame. Unless the block starts a frame, the
+entropy-coding block therefore codes the offset values again from ``OFF`` and
+``LL``, from that block to the frame's end, as it does after a Raw or RLE
+block (interface specification, Repeat offsets).
+
+In this example one frame has four blocks, and bit 2 is set on the second
+alone. The repeat offsets are given as (rep0, rep1, rep2):
+
+===== ===== ==================== ================= =================== ===================
+block start bytes                match             ``blockrep``        base
+===== ===== ==================== ================= =================== ===================
+A     0     ``ABCDEFGHIJKLMNOP`` at 16, d 16, L 16 ``OV`` 19, then     the same
+            twice, 16 others                       (16, 1, 4)
+B     48    ``#``, ``wxyz`` x 3, at 53, d 4, L 8   reset to (1, 4, 8), rep2 of (16, 1, 4),
+            ``!!!``, bit 2 set                     rep1, ``OV`` 2,     ``OV`` 3, then
+                                                   then (4, 1, 8)      (4, 16, 1)
+C     64    ``#``, ``klmn`` x 3, at 69, d 4, L 8   rep0, ``OV`` 1      rep0, ``OV`` 1
+            ``!!!``
+D     80    ``#``, ``pqrstuvw``, at 89, d 8, L 7   rep2 of (4, 1, 8),  plain, ``OV`` 11
+            ``pqrstuv``                            ``OV`` 3
+===== ===== ==================== ================= =================== ===================
+
+C and D go on from the offsets that B left, which is what D's ``OV`` shows.

@@ -7,11 +7,10 @@ PASS or FAIL; the exit code is 1 if any fails and 2 if an input can't be read.
 
 Utilization is judged at placement in the band of the settings
 (CORE_UTILIZATION_MIN to CORE_UTILIZATION_MAX). The plan's 46% counts cells,
-taps and macros over the core of the routed design, and the clock tree, the
-hold buffers on the SRAM inputs and routing repair add about two points after
-placement, so a placed engine between 42% and 48% reaches 44% to 50% routed.
-Below 42% the outline is larger than the plan allows for; above 48% there is no
-room left for that growth.
+taps and macros over the core of the routed design, and check_targets.py holds
+the routed engine to it within 0.5 points. The band here is wider, since the
+clock tree, the hold buffers on the SRAM inputs and routing repair are still
+to come after placement and add cells that depend on timing.
 """
 
 import argparse

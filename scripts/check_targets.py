@@ -21,7 +21,7 @@ SLVT_MAX_PERCENT = 35.0
 IR_TOTAL_PCT = 2.0
 ENGINES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
 # The routed engine is held to its planned utilization within this many points.
-ROUTED_BAND = 2.0
+ROUTED_BAND = 0.5
 
 SOUTH_PORTS = re.compile(r"^(raw_|seq_)")
 NORTH_PORTS = re.compile(r"^(apb_|scan_|clk$|rst_n$)")
