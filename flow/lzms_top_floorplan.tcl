@@ -80,6 +80,22 @@ foreach index [lsort -integer [dict keys $sequence]] orient {MY R0} {
 # keep-outs
 add_macro_halos $cfg(MACRO_HALO)
 
+# channel mouths: no cells in the corridor between an engine and its staging
+# buffer, from the channel's west edge to MOUTH_WIDTH um east of it. Each
+# engine's port wires leave its channel there and turn along the corridor,
+# and the staging logic that the placer put there took the tracks they need.
+# The blockage is soft, since the rows' end caps stand in it.
+set block [ord::get_db_block]
+foreach index [lsort -integer [dict keys $engines]] {
+  set x_west [expr {$engine_x($index) - $cfg(ENGINE_CHANNEL)}]
+  set mouth [odb::dbBlockage_create $block \
+    [expr {round(max($core_lx, $x_west) * $dbu)}] \
+    [expr {round(($strip_top - $cfg(STAGING_GAP) + $cfg(MACRO_HALO)) * $dbu)}] \
+    [expr {round(($x_west + $cfg(MOUTH_WIDTH)) * $dbu)}] \
+    [expr {round(($strip_top - $cfg(MACRO_HALO)) * $dbu)}]]
+  $mouth setSoft
+}
+
 # scan flops
 scan_swap $cfg(SCAN_FLOP_MAP) $cfg(SCAN_ENABLE) $reports/scan_swap.rpt
 
