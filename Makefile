@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 LEVELS := lzms_engine lzms_top
 

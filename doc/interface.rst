@@ -110,7 +110,10 @@ later blocks of the frame may be wrong for it. From then to the frame's end the
 entropy-coding block must code each sequence's offset value again from ``OFF``
 and ``LL`` with its own repeat offsets, which follow the Zstandard rules and
 change only on sequences of compressed blocks (Rajkot-LZMS specification,
-Offset value and score, and Sequences).
+Offset value and score, and Sequences). In the ``blockrep`` revision a block
+with ENGINE_CTRL bit 2 set has its offset values coded from the repeat offsets
+1, 4 and 8, so unless it starts a frame, the same re-coding applies from that
+block to the frame's end.
 
 Engine boundary
 ===============
@@ -166,8 +169,10 @@ address   name               type  reset       content
 ========= ================== ===== =========== ===========================================
 0x000     ID                 RO    0x4c5a4d53  block identity ("LZMS")
 0x004     ENGINE_CTRL        RW    0x00000001  bit 0 enable, bit 1 history limited to the
-                                               block, bits 31:2 reserved, stored and passed
-                                               to every engine
+                                               block, bit 2 BLOCK_REPEATS (``blockrep``
+                                               revision only), bits 31:3 reserved. All
+                                               32 bits are stored and passed to every
+                                               engine.
 0x008     STATUS             RO    0x00000000  bits 3:0: engine ``e`` busy; bits 7:4:
                                                engine ``e`` holds a block in its pipeline
 0x010+16e ENGINE_e_BYTES     RO    0           bytes accepted on ``raw_*`` for engine ``e``,
@@ -185,6 +190,12 @@ address   name               type  reset       content
   start, the block is still written to the window and the hash table, but has
   no match: it leaves as its end record alone (``LL = N``). Bit 1 set at a
   block's start limits that block's matches to the block itself.
+* ENGINE_CTRL bit 2, BLOCK_REPEATS, is defined by the ``blockrep`` revision
+  alone. There, bit 2 set at a block's start resets the repeat offsets to 1, 4
+  and 8 before the block's first position is scored (Rajkot-LZMS
+  specification, Revisions after netlist freeze). In the base and in the
+  ``margin`` revision it is reserved like bits 31:3: stored, read back and
+  passed to the engines, with no effect.
 * STATUS bit ``e`` is 1 while engine ``e`` has any accepted byte whose end
   record has not left ``seq_*``: in its staging buffer, in the engine, or in the
   sequence collector.

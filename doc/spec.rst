@@ -548,9 +548,8 @@ Deferral margin (``margin``)
 ----------------------------
 
 In the base, the selector defers ``p`` for any gain at ``p + 1`` or ``p + 2``,
-even one point. A deferral turns ``p`` into a literal, and a match one byte
-later that scores a point or two more rarely pays for it. The ``margin``
-revision defers only for a clear gain:
+even one point, and each deferral spends a literal. The ``margin`` revision
+defers only for a clear gain:
 
 ========= ============ ======== ============
 position  gain         base     ``margin``

@@ -12,7 +12,15 @@ INITIAL_REPEATS = (1, 4, 8)
 
 CTRL_ENABLE = 1 << 0
 CTRL_BLOCK_HISTORY = 1 << 1
+CTRL_BLOCK_REPEATS = 1 << 2
 CTRL_RESET = 0x00000001
+
+# revisions after netlist freeze, each taken from the base on its own
+REVISIONS = {
+    "base": {"margins": (1, 1), "blockrep": False},
+    "margin": {"margins": (4, 7), "blockrep": False},
+    "blockrep": {"margins": (1, 1), "blockrep": True},
+}
 
 # sequence word fields: (name, low bit, width)
 FIELDS = (("ll", 0, 18), ("ml", 18, 18), ("ov", 36, 14), ("off", 50, 13))
@@ -100,12 +108,17 @@ class BlockInfo:
 class Engine:
     """One engine's function: the sequences of each block from the bytes since reset."""
 
-    def __init__(self, compare_bytes=COMPARE_BYTES, margins=(1, 1)):
+    def __init__(self, compare_bytes=COMPARE_BYTES, margins=(1, 1), blockrep=False):
         if not 8 <= compare_bytes <= 16:
             raise ValueError("COMPARE_BYTES runs from 8 to 16")
         self.compare_bytes = compare_bytes
         self.margins = margins
+        self.blockrep = blockrep
         self.reset()
+
+    @classmethod
+    def of_revision(cls, revision, compare_bytes=COMPARE_BYTES):
+        return cls(compare_bytes, **REVISIONS[revision])
 
     def reset(self):
         self.memory = bytearray()
@@ -127,7 +140,7 @@ class Engine:
         self.memory.extend(bytes(start - len(self.memory)))
         self.memory.extend(data)
 
-        # history start
+        # history start and repeat offsets
         frame_start = frame or self.after_reset
         protocol_error = not frame_start and self.ended_partial
         if frame_start:
@@ -136,6 +149,8 @@ class Engine:
         elif protocol_error:
             self.errors += 1
             self.frame_origin = start
+        if self.blockrep and ctrl & CTRL_BLOCK_REPEATS:
+            self.repeats = INITIAL_REPEATS
         history_start = start if ctrl & CTRL_BLOCK_HISTORY else self.frame_origin
 
         # hash inserts, independent of selection
