@@ -9,6 +9,13 @@ read the plan and the requirements again and added the cases R1 to R5. Each
 finding below held for the plan as written. The specification carries the
 fixes, and the last column names the test or run that shows each one.
 
+A review of the two revisions after netlist freeze, of their specification
+and of the revision plan added R6 to R15. Their fixes are in the
+specification, the interface specification, the revision plan and the
+revisions' RTL patches. Where the covering bench case is still to be written
+with the revision's testbench, the last column says so, and a run that has
+not been made yet is marked as such.
+
 ============ ============================================== ======== ============================================ ====================================
 id           failing case                                   severity fix, or reason for none                      covered by
 ============ ============================================== ======== ============================================ ====================================
@@ -72,4 +79,59 @@ R5           Valid and ready registered on both sides       medium   One rule fo
              duplicate or lose transfers.                            valid cycle is one transfer, valid only if   queue overflow assertions in the RTL
                                                                      ready was 1 two cycles earlier, and the
                                                                      receiver keeps room for two in flight.
+R6           With bit 2 set on a block inside a frame, a    high     The bit keeps the function that the          ``test_decoding_a_frame_with_bit_2``;
+             standard decoder carries the frame's repeat             requirements give it. A mask of known        ``control`` (blockrep), bench case
+             offsets into the block and misreads its OV              offsets was not taken, since it changes the  of the revision
+             (block B of the specification's example reads           function and the selector's decision loop.
+             OV 2 as 1, not 4). The text also claimed that           The specification states that a bit-2
+             such a block's offset values depend on no               block's OV counts from 1, 4 and 8, that the
+             earlier block.                                          raw stream is then no standard frame and
+                                                                     that the entropy-coding block derives OV
+                                                                     again from OFF and LL, and claims no more.
+R7           The entropy-coding block cannot tell which     medium   No RTL flag. Software knows that it sets bit ``test_decoding_a_frame_with_bit_2``
+             blocks had bit 2 set, yet it was to code OV             2, and the entropy-coding block then derives (every OV derived again)
+             again from the first such block on. The                 every OV of the frame from OFF and LL
+             sequence word is full and ``seq_*`` carries no          (specification, Independent blocks).
+             flag.
+R8           Which value an ENGINE_CTRL write gives a block medium   The interface gives it at the ports. A block ``control`` (blockrep), bench case
+             was stated in internal terms only, and "every           accepted after ``apb_pready`` takes the new  of the revision (bit changed at the
+             engine that the change concerns" suggested a            word, one whose end record left before       sampling point); bench run
+             register per engine.                                    ``apb_psel`` the old word, any other either, ``control`` (R3)
+                                                                     all bits from one value, and every write
+                                                                     concerns all four engines. In the RTL the
+                                                                     pins change two cycles after the decode,
+                                                                     with the acknowledge.
+R9           The plan's ECO step only adds cells, while     medium   The ECO method is left to the ECO's own      equivalence of the ECO's netlist
+             ``margin`` replaces compare logic. The step             script. The plan now lists netlist and SPEF  with the patched RTL, and the ECO's
+             wrote no netlist or SPEF for the equivalence            among the step's outputs and gives the       cell counts; not yet run
+             and the top, and the ``margin`` ECO's cell              selector's growth at synthesis (63 cells) in
+             count was a guess.                                      place of the guess.
+R10          A block of 3 bytes with bit 2 whose next block low      The OR sits on ``reset_repeats``, which      ``test_bit_2_on_a_block_of_fewer_than_four_bytes``;
+             is a protocol error (engine 2 in ``control``).          feeds both ``block_reset_repeats`` and       ``control`` (blockrep), bench case
+             With the OR on the block entry alone,                   ``pending_reset`` (RTL patch and revision    of the revision
+             ``pending_reset`` misses the bit and the next           plan).
+             block keeps its offsets.
+R11          ``ctrl_word[2]`` had no load in the base       low      The plan lists the path, which is timed      the top's sign-off timing with the
+             engine, so the top's path from its ENGINE_CTRL          first after the ECO. Any hold repair goes    revision's engine views; not yet run
+             copies was never timed, and the frozen top              inside the engine.
+             cannot change if the path fails.
+R12          A core reset returns ENGINE_CTRL to 0x00000001 low      The interface asks software to hold the      ``control`` (blockrep), bench case
+             and so turns bit 2 off, while the source may            source after a core reset until ENGINE_CTRL  of the revision (each reset in
+             send from the first cycle after the reset, and          is written again.                            mid-traffic)
+             a later write would meet its block.
+R13          The plan said that the engine's chains and the low      The plan gives the counts per chain. All     scan shift check on the ECO's
+             top's chains hold five more flops, without              five join each engine's chain 1 (1,343 to    renewed chain reports; not yet run
+             saying which chains.                                    1,348), and the top's chains 0, 3, 4 and 6
+                                                                     take five each, 20 in all.
+R14          Two sentences contradicted the revision.       low      The block's sequences follow the Sequences   ``test_bit_set_then_clear_in_one_frame``,
+             "Sequences follow the base" and "each OV is             rules from the reset offsets, and the        ``test_decoding_a_frame_with_bit_2``
+             correct for a decoder that has seen every               interface's decoder sentence holds unless
+             earlier sequence" are false for a block with            bit 2 is in use.
+             bit 2.
+R15          "Deferring to the one after needs a gain of 7" low      The specification states the reading, in     ``test_margins_after_a_deferral``;
+             can also be read against a position already             which each step counts the gains from the    margin cases, bench case of the
+             deferred. In the specification's fifth example          position being decided.                      revision
+             ``margin`` takes 81, although 82 lies 8 above
+             80.
+
 ============ ============================================== ======== ============================================ ====================================

@@ -69,8 +69,9 @@ Software
 ========
 
 ENGINE_CTRL is sampled by an engine when it takes a block's first line, which
-can be well after ``raw_*`` accepted the block. Firmware changes ENGINE_CTRL
-only while the STATUS busy bits of the engines concerned are 0. A source that
+can be well after ``raw_*`` accepted the block. ENGINE_CTRL is one register
+for all four engines, so firmware changes it only while STATUS bits 3:0 are all
+0 (Rajkot-LZMS interface, ENGINE_CTRL changes). A source that
 sends whole 128 KB blocks one engine at a time gets about one engine's rate,
 since all engines share ``raw_tready``; turning between engines at least every
 2 KB gives the full 3,187 MB/s.

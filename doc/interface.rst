@@ -82,11 +82,21 @@ has a 2 KB staging buffer. A full buffer holds up every engine. To reach
 beats). With whole 128 KB blocks sent one engine at a time, the block runs at
 about the rate of one engine.
 
-**ENGINE_CTRL changes.** The engine samples ENGINE_CTRL when it takes a block's
+**ENGINE_CTRL changes.** An engine samples ENGINE_CTRL when it takes a block's
 first line from its staging buffer, which may be long after ``raw_*`` accepted
-the beat. Software must change ENGINE_CTRL only while the STATUS busy bits of
-every engine that the change concerns are 0, that is after every end record of
-every block accepted for that engine has left ``seq_*``.
+the beat. Seen at the ports, a write to ENGINE_CTRL applies to a block as
+follows:
+
+* a block whose first beat is accepted on ``raw_*`` after the write's
+  ``apb_pready`` takes the new value;
+* a block whose end record left ``seq_*`` before the write's ``apb_psel`` rose
+  takes the old value;
+* any other block takes the old or the new value.
+
+A block takes all of its bits from one value of the register, never some bits
+from each. ENGINE_CTRL is one register for the four engines, so every write
+concerns all four. For every block to have a known value, software writes
+ENGINE_CTRL only while STATUS bits 3:0 are all 0.
 
 Sequence stream
 ===============
@@ -102,18 +112,24 @@ engines is free. Each engine's beats keep their order.
 Repeat offsets
 --------------
 
-Each sequence's ``OV`` is correct for a decoder that has seen every earlier
-sequence of the frame in a compressed block. Each sequence also carries its
-plain offset ``OFF``. When the entropy-coding block sends a block as Raw or RLE,
+Unless ENGINE_CTRL bit 2 is in use (``blockrep`` revision, below), each
+sequence's ``OV`` is correct for a decoder that has seen every earlier sequence
+of the frame in a compressed block. Each sequence also carries its plain
+offset ``OFF``. When the entropy-coding block sends a block as Raw or RLE,
 a decoder's repeat offsets do not change across that block, and the ``OV`` of
 later blocks of the frame may be wrong for it. From then to the frame's end the
 entropy-coding block must code each sequence's offset value again from ``OFF``
 and ``LL`` with its own repeat offsets, which follow the Zstandard rules and
 change only on sequences of compressed blocks (Rajkot-LZMS specification,
-Offset value and score, and Sequences). In the ``blockrep`` revision a block
-with ENGINE_CTRL bit 2 set has its offset values coded from the repeat offsets
-1, 4 and 8, so unless it starts a frame, the same re-coding applies from that
-block to the frame's end.
+Offset value and score, and Sequences).
+
+In the ``blockrep`` revision, the ``OV`` values of a block with ENGINE_CTRL bit
+2 set count from the repeat offsets 1, 4 and 8, so the raw stream of a frame
+with bit 2 on any block but its first is not a standard Zstandard frame. The
+sequence stream does not mark those blocks. When software sets bit 2, the
+entropy-coding block therefore derives every ``OV`` of the frame again from
+``OFF`` and ``LL`` in the same way (Rajkot-LZMS specification, Independent
+blocks).
 
 Engine boundary
 ===============
@@ -156,6 +172,12 @@ follow one rule in place of the usual valid-and-ready:
 
 The engine's input queue and the top's per-engine sequence queues are sized
 for this.
+
+The top loads the ``ctrl_word`` of all four engines in the same ``clk`` cycle,
+two cycles after the core decodes an ENGINE_CTRL write and in the cycle in
+which its acknowledge rises toward the APB side, so the new value is at the
+pins well before ``apb_pready``. An engine pairs each line with the
+``ctrl_word`` value of the cycle in which ``in_valid`` carries the line.
 
 Registers
 =========
@@ -207,9 +229,8 @@ address   name               type  reset       content
   with ``apb_pslverr = 1``.
 * A counter read while it changes returns the value before or after the change;
   which one is free.
-* A write to ENGINE_CTRL takes effect for blocks whose first line is taken
-  after the write's acknowledge. A block whose first line is taken in the same
-  cycle sees the old or the new value; software avoids this by the rule above.
+* Which blocks a write to ENGINE_CTRL reaches is given under Rules for the
+  source (ENGINE_CTRL changes).
 
 Resets
 ======
@@ -226,6 +247,11 @@ and the source starts each engine again with a new frame (``raw_tuser``). The
 first block of each engine after reset is treated as a frame start anyway.
 Sequences of cut blocks that left before the reset are a prefix of what the
 blocks would have given.
+
+A core reset also returns ENGINE_CTRL to 0x00000001, which clears bits 1 and 2.
+Software that uses another value holds the source after the reset until it has
+written ENGINE_CTRL again, because a write after the first accepted beat would
+meet that beat's block.
 
 ``apb_presetn`` resets the APB side alone. The registers keep their values and
 both streams go on. An access that the reset cuts may or may not take effect.

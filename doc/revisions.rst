@@ -49,24 +49,31 @@ module               change                                            registers
 ``lzms_input_queue`` one bit wider, ``u_input.g_entry[i].line[138]``   4
 ``lzms_line_writer`` new input ``head_repeats``, and ``reset_repeats`` 0
                      becomes ``frame_start || pending_reset ||
-                     head_repeats``
+                     head_repeats``, which feeds both
+                     ``block_reset_repeats`` and ``pending_reset``
 others               none                                              0
 ==================== ================================================= =========
 
 The block queue, the issue stage and the selector are untouched. A block of
 fewer than four bytes never reaches the selector's run mode, and its reset
-already passes to the next block through ``pending_reset``, which now takes
-bit 2 as well.
+passes to the next block through ``pending_reset <= tiny && reset_repeats``.
+The OR therefore sits on ``reset_repeats`` itself, where both loads see it. An
+OR on ``block_reset_repeats`` alone would miss a block of 3 bytes with bit 2
+whose next block is a protocol error (engine 2 in the ``control`` case). That
+next block keeps the offsets in the base, so it would not be reset.
 
 The line writer reads the bit from the queue head in the write cycle and keeps
 no copy of it. The head holds still from the write decision to the end of the
 write, which the line writer's assertion checks for the other fields, so the
-new path is the queue's read mux and one OR gate into the block queue entry.
+new path is the queue's read mux and one OR gate on ``reset_repeats``, into
+the block queue entry and into ``pending_reset``.
 Reading ``ctrl_word_q[2]`` directly at the window write would save the four
 queue registers. It would take the bit when the line is written, though,
 which can be long after the line was taken, and a block taken before an
-ENGINE_CTRL write could then see the new bit 2. Bits 0 and 1 do not allow
-that (interface specification, Registers), so bit 2 follows them.
+ENGINE_CTRL write could then see the new bit 2 beside the old bits 0 and 1.
+The interface takes every bit of a block from one value of the register
+(interface specification, Rules for the source), so bit 2 follows bits 0
+and 1.
 
 New registers
 -------------
@@ -83,9 +90,46 @@ register                           clock                      leaf              
                                    (``u_gate``)               same entry                   the same entry
 ================================== ========================== ============================ ===============================
 
-Each engine's chains then hold five more flops, and so do the top's chains
-through the four engines. The ECO renews both chain reports, since the flat
-scan shift check judges the chains against the top's report.
+In the base's routed engine, ``ctrl_word_q[1]`` and ``line[137]`` of all four
+entries lie on chain 1, so all five new flops join that chain. The top's
+chains pass through the engines' chains, and chain 1 of each engine lies in a
+different chain of the top, so four of the top's eight chains grow by five
+flops each, 20 in all. The counts below are from the stitch reports of the 46%
+layouts, and the revision's are what the ECO gives when it places the flops
+as planned:
+
+====== ===== ====== ============ =====================
+level  chain base   ``blockrep`` engine chain inside
+====== ===== ====== ============ =====================
+engine 0     1,344  1,344
+engine 1     1,343  1,348
+engine 2     1,344  1,344
+engine 3     1,343  1,343
+top    0     3,399  3,404        ``u_engine0`` chain 1
+top    1     3,398  3,398
+top    2     3,399  3,399
+top    3     4,035  4,040        ``u_engine1`` chain 1
+top    4     3,399  3,404        ``u_engine2`` chain 1
+top    5     3,398  3,398
+top    6     4,035  4,040        ``u_engine3`` chain 1
+top    7     87     87           none (``apb_pclk``)
+====== ===== ====== ============ =====================
+
+The longest chain of the top grows from 4,035 to 4,040 flops. The ECO renews
+both chain reports, since the flat scan shift check judges the chains against
+the top's report.
+
+New timed path at the top
+-------------------------
+
+In the base engine ``ctrl_word[2]`` drives nothing, and its Liberty view has no
+setup or hold check on that pin (bits 0 and 1 have both). The top's paths from
+bit 2 of its four ENGINE_CTRL copies (``u_registers.u_ctrl_word0`` to
+``u_ctrl_word3``) to the engines' ``ctrl_word[2]`` pins have therefore never
+been timed. With the revision's engine views they get both checks at the top,
+whose netlist and layout cannot change. They are timed first after the ECO,
+and any hold repair that they need is made inside the engine, ahead of
+``ctrl_word_q[2]``.
 
 Testbench
 ---------
@@ -150,8 +194,8 @@ The copy is then signed off like the base:
 #. The ECO, a layout stage script on the base's routed engine database in
    OpenROAD's commands. It adds the cells and flops, connects and legalizes
    them beside their neighbours, stitches the new flops into their chains,
-   routes the changes, repairs, extracts and writes the engine's views (LEF,
-   Liberty, GDS) again.
+   routes the changes, repairs, extracts and writes the engine's netlist, SPEF
+   and views (LEF, Liberty, GDS) again.
 #. Equivalence of the ECO's netlist with the patched RTL.
 #. The sign-off command on the engine and then on the top, which keeps its own
    netlist and layout and reads the engine's new views, and the project's own
@@ -202,7 +246,16 @@ line writer alone, ``blockrep``    254     39
 
 The modules alone were synthesized with half the period on every port, so
 their clock estimates mean nothing and are left out. The five registers of
-``blockrep`` are the ones planned above. We expect the ``margin`` ECO to
-change some tens of cells in the selector's two compares, and the
-``blockrep`` ECO to add its five flops and a few gates. The ECO's own figures
-replace these estimates.
+``blockrep`` are the ones planned above. How many cells the ``margin`` ECO
+changes is not known before it runs. Synthesized alone, the selector grew by
+63 cells with the new margins, and the ECO's own count of added, removed and
+moved cells replaces that figure. The ``blockrep`` ECO adds its five flops and
+a few gates.
+
+The RTL patches in ``eco/margin`` and ``eco/blockrep`` differ from the drafts
+in comments only. Built by ``make eco-REV`` and run through the design's bench
+with the sign-off command, ``margin`` passes all twelve runs. ``blockrep``
+passes eleven, and ``control`` fails on the bench's own ``OV`` check, as the
+revision's testbench patch is not yet in ``eco/blockrep``. With the draft
+testbench patch in its place, ``blockrep`` passes all twelve. Synthesized with
+the project's synthesis, both patches give the figures of the table above.

@@ -560,7 +560,11 @@ position  gain         base     ``margin``
 
 ``p`` defers when ``s1 - s0 >= M1`` or ``s2 - s0 >= M2``, and is otherwise
 accepted if it has a score. The scores are those of Lazy selection, taken with
-the repeat offsets and literal start in force at ``p``. The rules below settle
+the repeat offsets and literal start in force at ``p``. Each gain is counted
+from the position being decided. We read the requirements' gain of 7 for
+deferring to the position after next in this way at every step. While ``p`` is
+decided, ``p + 2`` is compared with ``p``, and once ``p`` is deferred no later
+decision looks back at it (the fifth example below). The rules below settle
 the edges, and apart from the margins' values they hold in the base as well:
 
 * The margins are inclusive. A gain of exactly 3 at ``p + 1`` accepts ``p``,
@@ -612,18 +616,20 @@ gain of 3 leaves 91 to ``margin``.
 Independent blocks (``blockrep``)
 ---------------------------------
 
-The ``blockrep`` revision lets software start a block's repeat offsets afresh
-without starting a new frame, so that the block's offset values depend on no
-earlier block. It defines ENGINE_CTRL bit 2, BLOCK_REPEATS (interface
-specification, Registers). In the base and in ``margin`` the bit is reserved
-and has no effect.
+The ``blockrep`` revision lets software reset the repeat offsets to 1, 4 and 8
+at the start of a block without starting a new frame. The purpose is that the
+block's match choice and its sequences do not depend on the offsets that
+earlier blocks left. With bit 1 set as well, which limits the history to the
+block, a block gives the same sequences whatever came before it. The revision
+defines ENGINE_CTRL bit 2, BLOCK_REPEATS (interface specification, Registers).
+In the base and in ``margin`` the bit is reserved and has no effect.
 
 When bit 2 is set at a block's start, the repeat offsets become 1, 4 and 8
-before the block's first position is scored. Nothing else changes: history,
-hash table, literal start and sequences follow the base. The bit is taken at
-the same point as bits 0 and 1, when the engine takes the block's first line
-from its staging buffer, and the rule for changing ENGINE_CTRL applies to it
-unchanged.
+before the block's first position is scored. History, hash table and literal
+start are kept as in the base, and the block's sequences follow the rules of
+Sequences from the reset offsets. The bit is taken at the same point as bits 0
+and 1, when the engine takes the block's first line from its staging buffer,
+and the rule for changing ENGINE_CTRL applies to it unchanged.
 
 Against the other events at a block's start:
 
@@ -642,12 +648,16 @@ Against the other events at a block's start:
 * A block with bit 2 clear goes on with the offsets that the engine's previous
   block left, as in the base, even if that block had bit 2 set.
 
-The offset values of a block with bit 2 set are coded against 1, 4 and 8 at
-its start. A Zstandard decoder carries its repeat offsets across the
-compressed blocks of a frame. Unless the block starts a frame, the
-entropy-coding block therefore codes the offset values again from ``OFF`` and
-``LL``, from that block to the frame's end, as it does after a Raw or RLE
-block (interface specification, Repeat offsets).
+The ``OV`` values of a block with bit 2 set count from the repeat offsets 1, 4
+and 8 at its start, and a later block with bit 2 clear counts from the offsets
+that the block before it left. A Zstandard decoder resets its repeat offsets
+only at a frame's start, so a raw sequence stream with bit 2 set on any block
+but a frame's first is not a standard Zstandard frame. To write a standard
+frame, the entropy-coding block derives every ``OV`` again from ``OFF`` and
+``LL`` with its own repeat offsets, which every sequence word allows because it
+carries ``OFF`` (interface specification, Repeat offsets). The sequence stream
+does not show which blocks had bit 2 set, so software that sets bit 2 has the
+entropy-coding block do this for every ``OV`` of the frame.
 
 In this example one frame has four blocks, and bit 2 is set on the second
 alone. The repeat offsets are given as (rep0, rep1, rep2):
@@ -667,3 +677,5 @@ D     80    ``#``, ``pqrstuvw``, at 89, d 8, L 7   rep2 of (4, 1, 8),  plain, ``
 ===== ===== ==================== ================= =================== ===================
 
 C and D go on from the offsets that B left, which is what D's ``OV`` shows.
+Derived again by the entropy-coding block, B's and D's ``OV`` become 3 and 11,
+the values of the base column, since the matches themselves are the same here.
