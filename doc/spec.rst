@@ -501,12 +501,28 @@ stream ports                     470 ps input and output delay, from the mean
 APB ports                        5 ns of the 10 ns period
 engine ports                     half the period each side, since both sides
                                  are registered
+engine boundary clock skew       at most 60 ps either way between the port
+                                 registers on the two sides, without the
+                                 derates
 APB crossing and ``rst_n``       ``set_max_delay`` of one core period, no hold
 SRAM read                        218 ps clock to output plus the 10% derate,
                                  50 ps setup
 SLVT                             at most 35% of cells
 static IR drop per rail          0.6% in the engine, 1.4% at the top
 ================================ ==========================================
+
+The engine's own run and the top's run each time the boundary paths against
+the mean clock arrival at the registers, so the skew between the top's tree
+and an engine's tree is seen only in flat timing. A boundary path runs from
+one port register to the other, and the budgets give each side half of the
+period, 588 ps, which the levels' own runs meet with room to spare. A skew of
+60 ps moves at most 60 ps from one side's half to the other's, so the path
+still meets its whole period, and flat timing keeps setup and hold across the
+boundaries positive with the measured skew. The skew is held to 60 ps by the
+top's tree step (one buffer ahead of each engine's ``clk`` pin) and checked by
+the flat timing summary. A clock-gate enable of the collector is captured at
+its gate's clock pin, ahead of the gate, so its skew reads about 100 ps lower.
+That path is timed by the gate's own check, and its skew is shown, not held.
 
 The 2% IR limit is shared between the levels because their drops add. The
 engine's own analysis feeds its M6 straps only where the top's M7 straps cross

@@ -155,8 +155,17 @@ endif
 	$(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FLAT_REPORTS) > $(FLAT_DIR)/summary.txt; \
 	  status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 
-# a session without the engine's SPEF, and a summary with a report missing or
-# without the boundary clocks
+# $(1) fixture, $(2) message if it passes, $(3) the reason that it must fail on
+define flat_report_fault
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(PROJECT_ROOT)/tests/flat_timing/$(1).rpt \
+	  > $(FAULT_DIR)/flat_timing/$(1).txt; then echo "$(2)"; exit 1; fi
+	@cat $(FAULT_DIR)/flat_timing/$(1).txt
+	@grep -qF '$(3)' $(FAULT_DIR)/flat_timing/$(1).txt || { echo "$(1) failed, but not on: $(3)"; exit 1; }
+endef
+
+# a session without the engine's SPEF, and a summary with a report missing,
+# without the boundary clocks, without them free of derates, without the
+# clock-gate enables' rows, or with a register skew beyond its bound
 flat-timing-fault: TOOL_THREADS := $(CHECK_THREADS)
 flat-timing-fault:
 	@mkdir -p $(FAULT_DIR)/flat_timing
@@ -169,12 +178,10 @@ flat-timing-fault:
 	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FAULT_DIR)/flat_timing/func_SS.rpt \
 	  > $(FAULT_DIR)/flat_timing/summary.txt; then echo "the summary passed a missing report"; exit 1; fi
 	@cat $(FAULT_DIR)/flat_timing/summary.txt
-	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(PROJECT_ROOT)/tests/flat_timing/no_boundary.rpt \
-	  > $(FAULT_DIR)/flat_timing/no_boundary.txt; then echo "the summary passed a report without boundary clocks"; exit 1; fi
-	@cat $(FAULT_DIR)/flat_timing/no_boundary.txt
-	@if $(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(PROJECT_ROOT)/tests/flat_timing/no_nominal.rpt \
-	  > $(FAULT_DIR)/flat_timing/no_nominal.txt; then echo "the summary passed a report without the clocks free of derates"; exit 1; fi
-	@cat $(FAULT_DIR)/flat_timing/no_nominal.txt
+	$(call flat_report_fault,no_boundary,the summary passed a report without boundary clocks,no boundary)
+	$(call flat_report_fault,no_nominal,the summary passed a report without the clocks free of derates,no nominal line)
+	$(call flat_report_fault,no_gates,the summary passed a report without the clock-gate enables,no boundary gates lines)
+	$(call flat_report_fault,skewed,the summary passed a register skew beyond its bound,register skew -74.9..17.0 ps)
 
 # ---------------------------------------------------------------------------
 # layout targets
@@ -218,24 +225,52 @@ check-targets-fault:
 	exit $$status
 
 # The top's sign-off run takes only the top's own macros as black boxes, so
-# M4.W.3 reports the supply bars of the SRAMs inside the engines, which the
-# engine's run takes as black boxes (signoff/pending, tool: row). This check
-# stands in for that rule at the top: every marker must lie inside one of
-# those SRAMs' footprints.
-drc_markers = $(PYTHON) $(PROJECT_ROOT)/scripts/drc_markers.py --violations $(1) --rule M4.W.3 \
+# M4.W.3 reports shapes inside the SRAMs of the engines, which the engine's run
+# takes as black boxes and judges by their LEF pins (signoff/pending, tool:
+# row). This check stands in for that rule at the top: every marker must lie
+# inside an M4 pin shape of one of those SRAMs, as placed in the engine and the
+# engine in the top. The markers carry no layer, so M4 is the rule's own.
+# With no marker of the rule at all, it passes only if the top's report has a
+# drc section whose deck ran and does not fail the rule.
+DRC_RULE := M4.W.3
+DRC_REPORT := $(SIGNOFF_REPORTS)/lzms_top/report.json
+
+# $(1) markers, $(2) sign-off report
+drc_markers = $(PYTHON) $(PROJECT_ROOT)/scripts/drc_markers.py --violations $(1) --report $(2) \
+  --rule $(DRC_RULE) --layer $(firstword $(subst ., ,$(DRC_RULE))) \
   --top-def $(CHECK_TOP_DEF) --block-def $(CHECK_ENGINE_DEF) --block-master lzms_engine \
   --macros $(ENGINE_MACROS) --lef $(call macro_lefs,$(ENGINE_MACROS)) $(ENGINE_LEF)
 
 drc-markers:
 	@mkdir -p $(CHECK_DIR)
-	@$(call drc_markers,$(SIGNOFF_REPORTS)/lzms_top/drc/violations.txt) > $(CHECK_DIR)/drc_markers.txt; \
+	@$(call drc_markers,$(SIGNOFF_REPORTS)/lzms_top/drc/violations.txt,$(DRC_REPORT)) > $(CHECK_DIR)/drc_markers.txt; \
 	  status=$$?; cat $(CHECK_DIR)/drc_markers.txt; exit $$status
 
-# a marker in the top's logic strip must fail it
+# Bad inputs, each of which must fail for its own reason: a marker in the top's
+# logic strip, one inside a window macro of u_engine0 but off its pins (placed
+# from the layouts by tests/drc/place_off_pins.py), and no marker at all, once
+# with a report that fails the rule and once with a report that has no drc
+# section.
+DRC_FAULT := $(FAULT_DIR)/drc_markers
+DRC_FIXTURES := $(PROJECT_ROOT)/tests/drc
+
+# $(1) case, $(2) markers, $(3) report, $(4) expected text
+define drc_markers_fault
+	@if $(call drc_markers,$(2),$(3)) > $(DRC_FAULT)/$(1).txt; then \
+	  cat $(DRC_FAULT)/$(1).txt; echo "drc_markers passed $(1)"; exit 1; fi
+	@cat $(DRC_FAULT)/$(1).txt
+	@grep -qF '$(4)' $(DRC_FAULT)/$(1).txt || { echo "drc_markers failed $(1), but not on: $(4)"; exit 1; }
+endef
+
 drc-markers-fault:
-	@mkdir -p $(FAULT_DIR)/drc_markers
-	@if $(call drc_markers,$(PROJECT_ROOT)/tests/drc/outside.txt) > $(FAULT_DIR)/drc_markers/outside.txt; then \
-	  cat $(FAULT_DIR)/drc_markers/outside.txt; echo "drc_markers passed a marker outside the macros"; exit 1; fi
-	@cat $(FAULT_DIR)/drc_markers/outside.txt
+	@mkdir -p $(DRC_FAULT)
+	$(PYTHON) $(DRC_FIXTURES)/place_off_pins.py --top-def $(CHECK_TOP_DEF) --block-def $(CHECK_ENGINE_DEF) \
+	  --block u_engine0 --macro u_window.u_copy2_bank1.u_macro --rule $(DRC_RULE) \
+	  --layer $(firstword $(subst ., ,$(DRC_RULE))) --lef $(call macro_lefs,$(ENGINE_MACROS)) $(ENGINE_LEF) \
+	  --out $(DRC_FAULT)/off_pins.markers
+	$(call drc_markers_fault,outside,$(DRC_FIXTURES)/outside.txt,$(DRC_FIXTURES)/rule_fails.json,50.096 outside every macro footprint)
+	$(call drc_markers_fault,off_pins,$(DRC_FAULT)/off_pins.markers,$(DRC_FIXTURES)/rule_fails.json,in the footprint of u_engine0/u_window.u_copy2_bank1.u_macro)
+	$(call drc_markers_fault,no_markers,$(DRC_FIXTURES)/no_markers.txt,$(DRC_FIXTURES)/rule_fails.json,lists no marker of it)
+	$(call drc_markers_fault,no_section,$(DRC_FIXTURES)/no_markers.txt,$(DRC_FIXTURES)/no_drc_section.json,no drc section)
 
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault drc-markers-fault

@@ -99,9 +99,12 @@ proc unannotated_drivers {} {
   return $loaded
 }
 
-# Clock arrival at the registers on both sides of each engine boundary, from
-# the worst setup path to each endpoint across it: inputs launch at the top's
-# registers and capture in the engine, outputs the other way round.
+# Clock arrival on both sides of each engine boundary, from the worst setup
+# path to each endpoint across it: inputs launch at the top's registers and
+# capture in the engine, outputs the other way round. A clock gate's enable is
+# captured at the gate's own clock pin, earlier in the tree than the registers
+# that it drives, so those endpoints go in rows of their own. Any other kind of
+# endpoint stops the session, since every boundary path runs flop to flop.
 proc boundary_clocks {label instance direction} {
   set pins {}
   foreach pin [get_pins -quiet $instance/* -filter "direction == $direction"] {
@@ -118,30 +121,63 @@ proc boundary_clocks {label instance direction} {
     report_checks -through $::boundary_pins -path_delay max -format full -group_path_count 100000 \
       -endpoint_path_count 1 -fields {} -digits 1
   }
-  set launch {}
-  set capture {}
-  set skew {}
+
+  # The endpoint's kind follows its name, or stands on the next line when the
+  # name is long.
+  set arrivals [dict create registers {} gates {}]
+  set endpoint ""
+  set description ""
   set delays {}
   foreach line [split $text "\n"] {
-    if {[string match "Startpoint:*" [string trim $line]]} {
+    set line [string trim $line]
+    if {[string match "Startpoint:*" $line]} {
+      set endpoint ""
+      set description ""
       set delays {}
-    } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay \(propagated\)} $line -> delay]} {
+    } elseif {[string match "Endpoint:*" $line]} {
+      regexp {^Endpoint: (\S+)\s*(.*)$} $line -> endpoint description
+    } elseif {$endpoint ne "" && $description eq "" && [string match "(*)" $line]} {
+      set description $line
+    } elseif {[regexp {^(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay \(propagated\)} $line -> delay]} {
       lappend delays $delay
       if {[llength $delays] == 2} {
-        lassign $delays early late
-        lappend launch $early
-        lappend capture $late
-        lappend skew [expr {$late - $early}]
+        if {$endpoint eq ""} {
+          error "flat timing: a path through the $direction pins of $instance has no endpoint line"
+        } elseif {[string match "*clock gating-check end-point*" $description]} {
+          dict lappend arrivals gates $delays
+        } elseif {[string match "*edge-triggered flip-flop*" $description]} {
+          dict lappend arrivals registers $delays
+        } else {
+          error "flat timing: $endpoint across $instance is neither a register nor a clock gate: $description"
+        }
       }
     }
   }
-  if {![llength $skew]} {
-    error "flat timing: no clocked path through the $direction pins of $instance"
+  if {![llength [dict get $arrivals registers]]} {
+    error "flat timing: no clocked path to a register through the $direction pins of $instance"
   }
+
   set range {{values} {format "%.1f %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}}
-  return [format "%s %s %s paths %d launch %s capture %s skew %s" $label $instance \
-    [expr {$direction eq "input" ? "in" : "out"}] [llength $skew] \
-    [apply $range $launch] [apply $range $capture] [apply $range $skew]]
+  set lines {}
+  foreach kind {registers gates} {
+    set launch {}
+    set capture {}
+    set skew {}
+    foreach pair [dict get $arrivals $kind] {
+      lassign $pair early late
+      lappend launch $early
+      lappend capture $late
+      lappend skew [expr {$late - $early}]
+    }
+    set line [format "%s %s %s %s paths %d" $label $instance \
+      [expr {$direction eq "input" ? "in" : "out"}] $kind [llength $skew]]
+    if {[llength $skew]} {
+      append line [format " launch %s capture %s skew %s" \
+        [apply $range $launch] [apply $range $capture] [apply $range $skew]]
+    }
+    lappend lines $line
+  }
+  return [join $lines "\n"]
 }
 
 set report $::env(FLAT_REPORT)

@@ -4,6 +4,15 @@
 import re
 import sys
 
+BOUNDARY = re.compile(r"(boundary|nominal) (\S+) (in|out) (registers|gates) paths (\d+)"
+                      r"(?: launch (\S+) (\S+) capture (\S+) (\S+) skew (\S+) (\S+))?")
+LABELS = ("boundary", "nominal")
+KINDS = ("registers", "gates")
+# The port registers on both sides of an engine boundary are held to this clock
+# skew, without the derates (specification, Budgets). A clock-gate enable is
+# timed by the gate's own check, so its skew is shown only.
+REGISTER_SKEW_PS = 60.0
+
 
 def read(path):
     try:
@@ -22,24 +31,71 @@ def read(path):
             if not match:
                 raise ValueError(f"{path}: unparsed line: {line}")
             found[words[0]] = tuple(float(value) for value in match.groups()[1:])
-        elif words[0] in ("boundary", "nominal"):
-            match = re.fullmatch(r"(?:boundary|nominal) (\S+) (in|out) paths (\d+) launch (\S+) (\S+) "
-                                 r"capture (\S+) (\S+) skew (\S+) (\S+)", line)
-            if not match:
+        elif words[0] in LABELS:
+            match = BOUNDARY.fullmatch(line)
+            if not match or (int(match.group(5)) > 0) != (match.group(6) is not None):
                 raise ValueError(f"{path}: unparsed line: {line}")
-            instance, direction, count = match.group(1), match.group(2), int(match.group(3))
-            found.setdefault(words[0], []).append(
-                (instance, direction, count) + tuple(float(value) for value in match.groups()[3:]))
+            label, instance, direction, kind, count = match.groups()[:5]
+            values = tuple(float(value) for value in match.groups()[5:]) if match.group(6) else None
+            found.setdefault(label, []).append((instance, direction, kind, int(count), values))
         elif words[0] == "unannotated":
             found["unannotated"] = words[2:]
             if int(words[1]) != len(found["unannotated"]):
                 raise ValueError(f"{path}: unparsed line: {line}")
     missing = [key for key in ("mode", "setup", "hold", "unannotated") if key not in found]
     if found.get("clocks") == "propagated":
-        missing += [key for key in ("boundary", "nominal") if key not in found]
+        missing += [key for key in LABELS if key not in found]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)} line")
+
+    # every boundary needs a row of each kind, the gates' row even when it holds no path
+    for label in LABELS:
+        rows = found.get(label, [])
+        sides = {(instance, direction) for instance, direction, *_ in rows}
+        for kind in KINDS:
+            have = {(instance, direction) for instance, direction, row_kind, *_ in rows if row_kind == kind}
+            if rows and not have:
+                raise ValueError(f"{path}: no {label} {kind} lines")
+            unmatched = sorted(sides - have)
+            if unmatched:
+                raise ValueError(f"{path}: no {label} {kind} line for {' '.join(unmatched[0])}")
+        for instance, direction, kind, count, _ in rows:
+            if kind == "registers" and not count:
+                raise ValueError(f"{path}: no register path across {instance} {direction}")
     return found
+
+
+def span(values):
+    return f"{values[0]:.1f}..{values[1]:.1f}" if values else "-"
+
+
+def print_boundaries(rows, title):
+    print(title)
+    print(f"{'mode':<6} {'corner':<6} {'instance':<10} {'dir':<4} {'endpoints':<12} {'paths':>5} "
+          f"{'launch':>15} {'capture':>15} {'skew':>15}")
+    for kind, name in (("registers", "registers"), ("gates", "gate enables")):
+        for mode, corner, instance, direction, row_kind, count, values in rows:
+            if row_kind != kind:
+                continue
+            launch, capture, skew = (span(values[index:index + 2] if values else None) for index in (0, 2, 4))
+            print(f"{mode:<6} {corner:<6} {instance:<10} {direction:<4} {name:<12} {count:>5} "
+                  f"{launch:>15} {capture:>15} {skew:>15}")
+    print("(ps)")
+
+
+def print_ranges(rows, sessions, title):
+    """Skew over the four engines, by session, endpoint kind and direction."""
+    print(title)
+    columns = [(kind, direction) for kind in KINDS for direction in ("in", "out")]
+    print(f"{'mode':<6} {'corner':<6} " + " ".join(f"{kind + ' ' + direction:>16}" for kind, direction in columns))
+    for mode, corner in sessions:
+        cells = []
+        for kind, direction in columns:
+            skews = [values[4:6] for row_mode, row_corner, _, row_direction, row_kind, count, values in rows
+                     if (row_mode, row_corner, row_direction, row_kind) == (mode, corner, direction, kind) and count]
+            cells.append(span((min(low for low, _ in skews), max(high for _, high in skews)) if skews else None))
+        print(f"{mode:<6} {corner:<6} " + " ".join(f"{cell:>16}" for cell in cells))
+    print("(ps)")
 
 
 def main():
@@ -50,8 +106,8 @@ def main():
     print(f"{'mode':<6} {'corner':<6} {'clocks':<10} {'setup wns':>9} {'tns':>9} {'worst':>8} "
           f"{'hold wns':>9} {'tns':>9} {'worst':>8} {'unannotated':>11}")
     unannotated = set()
-    boundaries = []
-    nominals = []
+    sessions = []
+    boundaries = {label: [] for label in LABELS}
     for path in paths:
         try:
             report = read(path)
@@ -65,28 +121,37 @@ def main():
         if setup[0] < 0 or hold[0] < 0:
             failed.append(path)
         unannotated.update(report["unannotated"])
-        for row in report.get("boundary", []):
-            boundaries.append((report["mode"], report["corner"]) + row)
-        for row in report.get("nominal", []):
-            nominals.append((report["mode"], report["corner"]) + row)
         if report["unannotated"]:
             failed.append(path)
+        if any(report.get(label) for label in LABELS):
+            sessions.append((report["mode"], report["corner"]))
+        for label in LABELS:
+            for row in report.get(label, []):
+                boundaries[label].append((report["mode"], report["corner"]) + row)
     print("(ps)")
-    titles = (
-        (boundaries, "clock arrival at the registers on both sides of each engine boundary, from the worst setup\n"
-                     "path to each endpoint, with the OCV derates (launch late, capture early); skew is capture\n"
-                     "minus launch"),
-        (nominals, "the same without the OCV derates, so that launch and capture differ by the clock tree alone"))
-    for rows, title in titles:
-        if not rows:
-            continue
-        print(title)
-        print(f"{'mode':<6} {'corner':<6} {'instance':<10} {'dir':<4} {'paths':>5} "
-              f"{'launch':>15} {'capture':>15} {'skew':>15}")
-        for mode, corner, instance, direction, count, *values in rows:
-            launch, capture, skew = (f"{low:.1f}..{high:.1f}" for low, high in zip(values[::2], values[1::2]))
-            print(f"{mode:<6} {corner:<6} {instance:<10} {direction:<4} {count:>5} {launch:>15} {capture:>15} {skew:>15}")
-        print("(ps)")
+
+    if boundaries["boundary"]:
+        print_boundaries(boundaries["boundary"],
+                         "clock arrival on both sides of each engine boundary, from the worst setup path to each\n"
+                         "endpoint, with the OCV derates (launch late, capture early). Skew is capture minus launch.\n"
+                         "Clock-gate enables are captured at the gate's clock pin and are listed apart from the registers.")
+    if boundaries["nominal"]:
+        print_boundaries(boundaries["nominal"],
+                         "the same without the OCV derates, so that launch and capture differ by the clock tree alone")
+    for label, title in (("boundary", "skew over the four engines, with the OCV derates"),
+                         ("nominal", "skew over the four engines, without the OCV derates")):
+        if boundaries[label]:
+            print_ranges(boundaries[label], sessions, title)
+    skewed = [row for row in boundaries["nominal"]
+              if row[4] == "registers" and row[5] and max(abs(row[6][4]), abs(row[6][5])) > REGISTER_SKEW_PS]
+    for mode, corner, instance, direction, _, _, values in skewed:
+        print(f"FAIL {mode} {corner} {instance} {direction}: register skew {span(values[4:6])} ps, "
+              f"beyond {REGISTER_SKEW_PS:g} ps without the derates")
+        failed.append(f"{mode} {corner}")
+    if sessions:
+        print(f"Register skew without the derates is held to {REGISTER_SKEW_PS:g} ps either way; "
+              "the gate enables' skew is shown only.")
+
     if unannotated:
         shown = sorted(unannotated)
         print(f"FAIL loaded nets without parasitics, by driver: {' '.join(shown[:8])}"
