@@ -186,3 +186,169 @@ reset of ``end_known``                 engine stuck at 0 Every entry of the bloc
                                                          interface allows the old or the new
                                                          value for it.
 ====================================== ====== ========== ======================================
+
+Revisions after netlist freeze
+==============================
+
+Each revision runs the same twelve runs on its own copy of the sources
+(``make eco-margin``, ``make eco-blockrep``), with cases that ``gen_cases.py
+--revision REV`` writes from the model with the revision's options. Two cases
+end with a directed part that only the revision has. The other cases, and
+these two up to their directed part, keep the base's traffic.
+
+Deferral margins
+----------------
+
+In ``margin`` the ``blocks`` case ends with eight examples, two on each
+engine. Each example starts a frame and plants a few strings over filler that
+matches nothing, so the best scores of ``p``, ``p + 1`` and ``p + 2`` are
+exactly the planned ones. While the case is written, the generator traces the
+model's selector and stops if a gain differs from the plan at the planned
+position, or if the example gives the same sequences under a pair of margins
+that it must tell apart.
+
+=================== ====== ============== ===========================
+example             p      gains          other sequences with margins
+=================== ====== ============== ===========================
+gain 3 at ``p + 1`` E - 47 3 and -1       1 and 1, 3 and 7
+gain 4 at ``p + 1`` E - 47 4 and 5        1 and 1, 5 and 7
+gain 6 at ``p + 2`` E - 47 none and 6     1 and 1, 4 and 6
+gain 7 at ``p + 2`` E - 47 none and 7     1 and 1, 4 and 8
+gain 3 at ``p + 1`` E - 4  3 and none     1 and 1, 3 and 7
+gain 4 at ``p + 1`` E - 4  4 and none     5 and 7
+gain 6 at ``p + 2`` E - 5  none and 6     1 and 1, 4 and 6
+gain 7 at ``p + 2`` E - 5  none and 7     4 and 8
+=================== ====== ============== ===========================
+
+A gain of 4 at ``p + 1`` or 7 at ``p + 2`` defers in the base as well. Away
+from the block end, those examples place a gain of 1 or 2 after the deferral,
+which only the base defers for. At the block end nothing can follow the
+deferral, so there the base gives the same sequences, and only margins of 5
+and 8 are caught. At ``E - 4`` the position ``p + 1`` is cut to 4 bytes and
+``p + 2`` is not searchable, although the next block continues the match. Sent
+as one block, ``p + 1`` would gain 19 and defer ``p``.
+
+Block repeats
+-------------
+
+In ``blockrep`` the ``control`` case ends with a part of its own. Every block
+of the part repeats its engine's record (37, 44, 53 or 61 bytes) in step with
+the window positions, so its first match lies at an offset that the engine's
+previous block left among the repeat offsets. That match is a repeat code
+exactly when the offsets were not reset at the block, and the generator stops
+if any block with a search breaks this.
+
+================= ==============================================================
+part              blocks
+================= ==============================================================
+alternating       bit 2 alone, with bit 1 and with bit 0 clear, each between
+                  blocks with it clear
+short blocks      bit 2 on a 3-byte block and on the block after a partial line,
+                  both followed by protocol errors
+twice             bit 2 on two blocks in a row, then clear
+sampling point    eleven writes at both edges of the ENGINE_CTRL rule, setting
+                  and clearing bit 2, with bit 0 clear and on 3-byte blocks
+new frames        bit 2 on frame starts, each followed by a block of the frame
+                  with it clear, the second pair written at the edge
+core reset        ``rst_n`` alone for 24 cycles in mid-traffic with bit 2 set,
+                  then frames whose second block has bit 2 clear
+APB reset         ``apb_presetn`` alone in mid-traffic with bit 2 set
+================= ==============================================================
+
+The interface states in port terms which value of ENGINE_CTRL a block takes.
+A block whose first beat is accepted after the write's ``apb_pready`` takes
+the new value, and one whose end record left before the write's ``apb_psel``
+rose takes the old one. The sampling point part meets both edges. The
+testbench raises ``apb_psel`` in the first ``apb_pclk`` cycle after the last
+end record has left, and offers the next block's first beat in the first
+``clk`` cycle after ``apb_pready``. After the core reset it reads ENGINE_CTRL
+in the first ``apb_pclk`` cycle and offers a beat in the first ``clk`` cycle.
+After the APB reset, the read of ENGINE_CTRL and a block's first beat both go
+out in the first cycle.
+
+The testbench of ``blockrep`` is the base's with the patch
+``eco/blockrep/tb.patch``. Its decoder resets the repeat offsets at a block
+whose ENGINE_CTRL value has bit 2 set, and it reads three new bits of the
+stimulus. The base testbench ignores them and runs those entries in its usual
+way. ``margin`` needs no testbench change.
+
+==== ============ ===  ==========================================================
+kind name         bit  in the ``blockrep`` testbench
+==== ============ ===  ==========================================================
+2    wait idle    0    wait for the end records alone, with no register read and
+                       no STATUS read on the bus. The next access starts in the
+                       first ``apb_pclk`` cycle, and the beat after it in the
+                       first ``clk`` cycle after its ``apb_pready``
+4    core reset   8    the testbench's own read of ENGINE_CTRL starts in the
+                       first ``apb_pclk`` cycle after ``rst_n`` rises, in place of
+                       the read that overlaps an edge. No access may lie inside
+                       the reset
+5    APB reset    8    the access after the reset runs beside the stimulus, and
+                       the beat that must follow goes out in the first ``clk``
+                       cycle after ``apb_presetn`` rises
+==== ============ ===  ==========================================================
+
+Results
+-------
+
+The RTL patches in ``eco/margin`` and ``eco/blockrep``, with the testbench
+patch, were built into scratch copies by ``make eco-REV``. The bench was run by
+the sign-off command (``--only design,bench``) on a copy of the engine's
+sign-off configuration that names the copy's design file. The base rows take
+the base's RTL with the revision's testbench and cases.
+
+======================================= ==========================================
+design and cases                        result
+======================================= ==========================================
+``margin`` RTL and cases                12 of 12 pass, ``FIGURE incompressible_mbps
+                                        3201.8``
+``blockrep`` RTL, testbench and cases   12 of 12 pass, ``FIGURE incompressible_mbps
+                                        3201.8``
+base RTL, ``margin`` cases              10 of 12 fail (all but ``workload`` and
+                                        ``bursts``)
+base RTL, ``blockrep`` testbench and    ``control`` fails, 11 pass
+cases
+======================================= ==========================================
+
+In the ``control`` run of ``blockrep`` each write at the edge started at most
+9 ``clk`` cycles after the last end record, and its beat was taken at most 2
+cycles after ``apb_pready``. A probe in a scratch build showed the engine
+taking that first line about 40 cycles after the register write, since the
+acknowledge crosses to ``apb_pclk`` and back first.
+
+Each example and each part was also run alone, beside random filler, on RTL
+changed by hand in scratch builds (Verilator with ``--binary --timing``, as the
+sign-off command builds the bench). Each passed on the revision's RTL and on
+the changes not listed against it.
+
+================================= ===============================================
+case                              fails on
+================================= ===============================================
+gain 3 at ``p + 1``, both places  base, margins 3 and 7
+gain 4 at ``p + 1``               base, margins 5 and 7
+gain 4 at ``p + 1``, block end    margins 5 and 7
+gain 6 at ``p + 2``, both places  base, margins 4 and 6
+gain 7 at ``p + 2``               base, margins 4 and 8
+gain 7 at ``p + 2``, block end    margins 4 and 8
+alternating, short blocks         base
+twice                             base, a reset only after a block with bit 2
+                                  clear
+sampling point                    base, the engines' copies of ENGINE_CTRL 40
+                                  cycles late
+new frames                        frame start and bit 2 cancelling each other,
+                                  copies 40 cycles late
+core reset                        base, copies that keep bit 2 through ``rst_n``
+APB reset                         base, ENGINE_CTRL cleared by ``apb_presetn``, a
+                                  reset only after a block with bit 2 clear
+================================= ===============================================
+
+Some faults stay out of reach. Copies of ENGINE_CTRL that reach the engines up
+to about 38 cycles after the register write look the same at the ports,
+because no block's first beat can be accepted before ``apb_pready``. Nor can a
+design that takes bit 2 at the window write instead of from the queued line be
+told apart, because with STATUS bits 3:0 at 0 before each write every block
+has ended by then. A core reset of 4 cycles, the
+interface's minimum, was also tried in a scratch stimulus. On the frozen base
+RTL and testbench it showed ``raw_tready`` at 1 right after the rise and lost
+the 16 bytes of a beat taken there, while 5 and 6 cycles passed. The cases
+therefore use longer resets, and the 4-cycle case is open.

@@ -7,11 +7,12 @@ import os
 import random
 import struct
 import sys
+from dataclasses import dataclass
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lzms_model import (COMPARE_BYTES, CTRL_RESET, LINE_BYTES, MAX_OFFSET,  # noqa: E402
-                        REVISIONS, Engine, Sequence)
+from lzms_model import (COMPARE_BYTES, CTRL_ENABLE, CTRL_RESET, INITIAL_REPEATS,  # noqa: E402
+                        LINE_BYTES, MAX_OFFSET, REVISIONS, Engine, Sequence)
 
 ENGINES = 4
 ID_VALUE = 0x4C5A4D53
@@ -29,6 +30,12 @@ KIND_CORE_RESET = 4
 KIND_APB_RESET = 5
 KIND_RESUME = 6
 KIND_END = 15
+
+# Flags that only the blockrep revision's testbench reads. The base testbench
+# ignores them and runs the entry in its usual way.
+IDLE_END_RECORDS = 1 << 0
+CORE_RESET_READ_AFTER_RISE = 1 << 8
+APB_RESET_BEAT_BESIDE = 1 << 8
 
 EXPECT_SEQUENCE = 0
 EXPECT_CORE_RESET = 1
@@ -166,6 +173,10 @@ class TopModel:
             if self.open:
                 raise ValueError("ENGINE_CTRL written while a block is open")
             self.ctrl = data
+
+    def blocks_of(self, engine, segment):
+        return [record.info for record in self.blocks
+                if record.engine == engine and record.segment == segment]
 
     def register(self, address):
         """Expected (data, pslverr) of a read at an idle point or while the core is in reset."""
@@ -394,6 +405,9 @@ class Case:
     def wait_idle(self):
         self.emit(KIND_IDLE << 156)
 
+    def wait_end_records(self):
+        self.emit((KIND_IDLE << 156) | IDLE_END_RECORDS)
+
     def write_ctrl(self, value):
         self.wait_idle()
         self.write(ADDRESS_CTRL, value)
@@ -406,13 +420,16 @@ class Case:
             for name in COUNTER_NAMES:
                 self.read(counter_address(engine, name))
 
-    def core_reset(self, cycles, order, cut, accesses=()):
+    def core_reset(self, cycles, order, cut, accesses=(), read_after_rise=False):
         """Sends order up to cut, resets the core, lists the rest of the cut blocks, makes the
         APB accesses (address and data, None for a read) while the core is in reset, resumes."""
         if not 4 <= cycles <= 255:
             raise ValueError(f"a core reset of {cycles} cycles")
+        if read_after_rise and accesses:
+            raise ValueError("a read after the rise needs a reset without accesses")
         self.send(order[:cut])
-        self.emit((KIND_CORE_RESET << 156) | cycles)
+        flags = CORE_RESET_READ_AFTER_RISE if read_after_rise else 0
+        self.emit((KIND_CORE_RESET << 156) | flags | cycles)
         cut_blocks = {(beat.engine, beat.block) for beat in order[:cut]
                       if beat.engine in self.top.open}
         self.send([beat for beat in order[cut:] if (beat.engine, beat.block) in cut_blocks])
@@ -423,9 +440,10 @@ class Case:
                 self.write(address, data)
         self.emit(KIND_RESUME << 156)
 
-    def apb_reset(self, cycles, address):
+    def apb_reset(self, cycles, address, beat_beside=False):
         self.apb_accesses += 1
-        self.emit((KIND_APB_RESET << 156) | (address << 32) | cycles)
+        self.emit((KIND_APB_RESET << 156) | (address << 32)
+                  | (APB_RESET_BEAT_BESIDE if beat_beside else 0) | cycles)
 
     def finish(self):
         self.emit(KIND_END << 156)
@@ -682,6 +700,135 @@ def case_blocks(case):
         tails.append(tail + [(last, True), (last[500:503], False)])
     case.send(shuffled(tails, rng))
 
+    if case.revision == "margin":
+        blocks_margins(case)
+
+
+def planted(size, pieces, stride=1):
+    """Filler above 127 with the pieces written over it. No 4-byte string of filler
+    repeats within 128 bytes or in filler of another odd stride."""
+    data = bytearray(128 + (index * stride) % 128 for index in range(size))
+    for position, string in pieces:
+        data[position:position + len(string)] = string
+    return bytes(data)
+
+
+@dataclass(frozen=True)
+class MarginExample:
+    name: str
+    blocks: tuple
+    block: int
+    position: int
+    gains: tuple
+    to_end: int
+    caught: tuple
+    whole_gain: int = None
+
+
+# Each example is a few blocks, the first starting a frame, with p at position
+# in blocks[block] and E - p = to_end. Gains are s(p + 1) - s(p) and
+# s(p + 2) - s(p), None where that position has no score. The example must give
+# other sequences under each pair of margins in caught, and with whole_gain the
+# blocks sent as one must gain at least that much at p + 1, so that only the
+# block end keeps p.
+#
+# A gain of 4 at p + 1 or 7 at p + 2 defers under the base margins too, so
+# those examples put a gain of 1 or 2 after the deferral, which only the base
+# defers for. At the block end nothing can follow the deferral, and those two
+# examples are caught by margins of 5 and 8 alone.
+MARGIN_EXAMPLES = (
+    MarginExample("gain 3 at p + 1",
+                  ((planted(128, [(40, b"PQRS"), (10, b"QRSTU"), (80, b"PQRSTU")]), True),),
+                  0, 80, (3, -1), 47, ((1, 1), (3, 7))),
+    MarginExample("gain 4 at p + 1",
+                  ((planted(128, [(40, b"PQRS"), (51, b"QRSTU"), (62, b"RSTUV"),
+                                  (80, b"PQRSTUV")]), True),),
+                  0, 80, (4, 5), 47, ((1, 1), (5, 7))),
+    MarginExample("gain 6 at p + 2",
+                  ((planted(128, [(40, b"PQRS"), (72, b"RSTUV"), (80, b"PQRSTUV")]), True),),
+                  0, 80, (None, 6), 47, ((1, 1), (4, 6))),
+    MarginExample("gain 7 at p + 2",
+                  ((planted(128, [(10, b"PQRS"), (43, b"STUVWX"), (72, b"RSTUV"),
+                                  (80, b"PQRSTUVWX")]), True),),
+                  0, 80, (None, 7), 47, ((1, 1), (4, 8))),
+
+    # p = E - 4: p + 1 is cut to 4 bytes and p + 2 is not searchable, although
+    # the next block goes on with the match (8 bytes and a gain of 19 in one block)
+    MarginExample("gain 3 at p + 1, block end",
+                  ((planted(128, [(53, b"PQRS"), (114, b"QRSTUVWX"), (123, b"PQRST")]), True),
+                   (b"UVWX" + planted(124, [], 3), False)),
+                  0, 123, (3, None), 4, ((1, 1), (3, 7)), whole_gain=4),
+    MarginExample("gain 4 at p + 1, block end",
+                  ((planted(128, [(83, b"VWXY"), (116, b"WXYZ"), (123, b"VWXYZ")]), True),),
+                  0, 123, (4, None), 4, ((5, 7),)),
+
+    # p = E - 5: p + 2 is the last searchable position, cut to 4 bytes
+    MarginExample("gain 6 at p + 2, block end",
+                  ((planted(128, [(52, b"Paaa"), (122, b"Paaaaa")]), True),),
+                  0, 122, (None, 6), 5, ((1, 1), (4, 6))),
+    MarginExample("gain 7 at p + 2, block end",
+                  ((planted(128, [(100, b"Paaa")]), True), (planted(128, [(122, b"Paaaaa")], 3), False)),
+                  1, 122, (None, 7), 5, ((4, 8),)),
+)
+
+
+def run_alone(blocks, margins, trace=False):
+    engine = Engine(margins=margins)
+    engine.trace = trace
+    sequences = [engine.block(data, frame) for data, frame in blocks]
+    return engine, sequences
+
+
+def check_margin_example(example, records, margins):
+    """The example's gains at its p in the case, and the margins that it tells apart."""
+    info = records[example.block].info
+    position = info.start + example.position
+    decision = next((row for row in info.decisions or [] if row.position == position), None)
+    gains = decision and (decision.gain(1), decision.gain(2))
+    if gains != example.gains or info.end - position != example.to_end:
+        raise ValueError(f"margin example {example.name}: gains {gains} at E - {info.end - position},"
+                         f" planned {example.gains} at E - {example.to_end}")
+
+    _, alone = run_alone(example.blocks, margins)
+    if alone != [record.sequences for record in records]:
+        raise ValueError(f"margin example {example.name}: other sequences in the case than alone")
+    for other in example.caught:
+        if run_alone(example.blocks, other)[1] == alone:
+            raise ValueError(f"margin example {example.name}: margins {other} give the same sequences")
+
+    if example.whole_gain is not None:
+        whole = b"".join(data for data, _ in example.blocks)
+        engine, _ = run_alone([(whole, True)], margins, trace=True)
+        row = next(row for row in engine.blocks[0].decisions if row.position == example.position)
+        if row.gain(1) is None or row.gain(1) < example.whole_gain:
+            raise ValueError(f"margin example {example.name}: in one block the gain at p + 1 is"
+                             f" {row.gain(1)}, below {example.whole_gain}")
+
+
+def blocks_margins(case):
+    # Two examples on each engine, after the base's traffic. Their records are
+    # found again by engine and order.
+    margins = case.top.engines[0].margins
+    plans = [[] for _ in range(ENGINES)]
+    placed = [[] for _ in range(ENGINES)]
+    for index, example in enumerate(MARGIN_EXAMPLES):
+        plans[index % ENGINES] += list(example.blocks)
+        placed[index % ENGINES].append(example)
+    done = [len([record for record in case.top.blocks if record.engine == engine])
+            for engine in range(ENGINES)]
+
+    for engine in case.top.engines:
+        engine.trace = True
+    case.send(shuffled(plans, case.rng))
+    for engine in case.top.engines:
+        engine.trace = False
+
+    for engine in range(ENGINES):
+        records = [record for record in case.top.blocks if record.engine == engine][done[engine]:]
+        for example in placed[engine]:
+            check_margin_example(example, records[:len(example.blocks)], margins)
+            del records[:len(example.blocks)]
+
 
 def case_control(case):
     rng = case.rng
@@ -742,44 +889,162 @@ def case_control(case):
 
 def repeating(rng, record, start, size):
     """The record repeated in step with window positions from start, broken by a
-    byte outside it every 60 to 160 bytes and at the first byte."""
-    outside = next(value for value in range(256) if value not in record)
+    byte outside it every 60 to 160 bytes up to the last 64, and by another at the
+    first byte. The next block then matches first at its second byte, at the
+    record's length, since neither its first byte nor the clean tail before it
+    matches at another offset."""
+    first, outside = [value for value in range(256) if value not in record][:2]
     data = bytearray(record[(start + index) % len(record)] for index in range(size))
-    where = 0
-    while where < size:
+    data[0] = first
+    where = rng.randint(60, 160)
+    while where < size - 64:
         data[where] = outside
         where += rng.randint(60, 160)
     return bytes(data)
 
 
-def control_block_repeats(case):
-    # Every block repeats its engine's record at the record's length, so its last
-    # match leaves that length in rep0. The next block's first match is then a
-    # repeat code only if the offsets were not reset at that block.
-    rng = case.rng
-    records_of = [rng.randbytes(length) for length in (37, 44, 53, 61)]
+class RepeatingBlocks:
+    """Blocks that repeat each engine's record at the record's length, so that a
+    block's last match leaves that length in rep0. The next block's first match is
+    then a repeat code only if the offsets were not reset at that block."""
 
-    def block(engine, size, frame=False):
-        start = case.top.engines[engine].next_start
-        return (repeating(rng, records_of[engine], start, size), frame)
+    def __init__(self, case):
+        self.case = case
+        self.rng = case.rng
+        self.records = [self.rng.randbytes(length) for length in (37, 44, 53, 61)]
+        self.checked = []
 
-    def step(ctrl, sizes, frame=False):
-        case.write_ctrl(ctrl)
-        plans = [[block(engine, size, frame)] if size else [] for engine, size in enumerate(sizes)]
-        case.send(shuffled(plans, rng))
+    def blocks(self, engine, sizes, frame=False):
+        start = self.case.top.engines[engine].next_start
+        plan = []
+        for index, size in enumerate(sizes):
+            plan.append((repeating(self.rng, self.records[engine], start, size), frame and index == 0))
+            start += -(-size // LINE_BYTES) * LINE_BYTES
+        return plan
 
+    def step(self, ctrl, sizes, frame=False, edge=False, check=True):
+        case = self.case
+        mark = len(case.top.blocks)
+        if edge:
+            case.wait_end_records()
+            case.write(ADDRESS_CTRL, ctrl)
+        else:
+            case.write_ctrl(ctrl)
+        plans = [self.blocks(engine, [size], frame) if size else [] for engine, size in enumerate(sizes)]
+        case.send(shuffled(plans, self.rng))
+        if check:
+            self.checked.extend(case.top.blocks[mark:])
+
+    def check(self):
+        """Each block with a search shows in its first match whether its offsets were
+        reset: the match lies at an offset that the block would start from without any
+        reset, so it is a repeat code exactly when there was none, and none of 1, 4 and 8."""
+        top = self.case.top
+        for record in self.checked:
+            first = next((sequence for sequence in record.sequences if not sequence.end), None)
+            if first is None:
+                continue
+            history = top.blocks_of(record.engine, record.segment)
+            index = next(index for index, info in enumerate(history) if info is record.info)
+            while index > 0 and not searched(history[index - 1]):
+                index -= 1
+            unreset = history[index].repeats_left
+            if first.off not in unreset or first.off in INITIAL_REPEATS or first.ll == 0:
+                raise ValueError(f"engine {record.engine} block at {record.info.start}: first match "
+                                 f"{first.tuple()} does not show a reset against {unreset}")
+
+
+def repeats_alternating(run):
     # bit 2 alone, with bit 1 and with bit 0 clear, each between blocks with it clear
-    step(0x00000001, [1024] * ENGINES, True)
     for ctrl in (0x00000005, 0x00000007, 0x00000004):
-        step(ctrl, [1024] * ENGINES)
-        step(0x00000001, [1024] * ENGINES)
+        run.step(ctrl, [1024] * ENGINES)
+        run.step(0x00000001, [1024] * ENGINES)
 
+
+def repeats_short_blocks(run):
     # On engine 2 a tiny block with bit 2, on engine 3 a partial line before a
     # block with bit 2. Both following blocks are protocol errors.
-    step(0x00000001, [0, 0, 0, 1000])
-    step(0x00000005, [0, 0, 3, 1024])
-    step(0x00000001, [0, 0, 1024, 1024])
+    run.step(0x00000001, [0, 0, 0, 1000])
+    run.step(0x00000005, [0, 0, 3, 1024])
+    run.step(0x00000001, [0, 0, 1024, 1024])
+    run.case.read_counters()
+
+
+def repeats_twice(run):
+    run.step(0x00000005, [512] * ENGINES)
+    run.step(0x00000005, [512] * ENGINES)
+    run.step(0x00000001, [512] * ENGINES)
+
+
+def repeats_at_the_sampling_point(run):
+    # The write follows the last end record at once, and the next block's first
+    # beat follows the write's acknowledge, so each engine takes that block's
+    # first line right after the change. A block without a search hands its bit
+    # on across the write.
+    for ctrl in (0x00000005, 0x00000001, 0x00000004, 0x00000001, 0x00000000, 0x00000005, 0x00000001):
+        run.step(ctrl, [512] * ENGINES, edge=True)
+    run.step(0x00000005, [3, 3, 512, 512], edge=True)
+    run.step(0x00000001, [512] * ENGINES, edge=True)
+    run.step(0x00000001, [512, 512, 3, 3], edge=True)
+    run.step(0x00000005, [512] * ENGINES, edge=True)
+    run.case.read_counters()
+
+
+def repeats_new_frames(run):
+    run.step(0x00000005, [512] * ENGINES, frame=True)
+    run.step(0x00000001, [512] * ENGINES)
+    run.step(0x00000005, [512] * ENGINES, frame=True, edge=True)
+    run.step(0x00000001, [512] * ENGINES, edge=True)
+
+
+def repeats_core_reset(run):
+    # In mid-traffic with bit 2 set. The bench reads ENGINE_CTRL in the first
+    # APB cycle after rst_n rises and offers the first beat in the first clk
+    # cycle. Bit 2 is then clear, so each frame's second block goes on with the
+    # offsets of its first.
+    case = run.case
+    case.write_ctrl(0x00000005)
+    order = shuffled([run.blocks(engine, [1024, 1024]) for engine in range(ENGINES)], run.rng)
+    case.core_reset(24, order, len(order) // 2, read_after_rise=True)
+    mark = len(case.top.blocks)
+    case.send(shuffled([run.blocks(engine, [1024, 1024], True) for engine in range(ENGINES)], run.rng))
+    run.checked.extend(record for record in case.top.blocks[mark:] if not record.frame)
     case.read_counters()
+    case.read(ADDRESS_CTRL)
+    run.step(0x00000005, [512] * ENGINES)
+
+
+def repeats_apb_reset(run):
+    # In mid-traffic with bit 2 set. The read after it and the first beat of a
+    # block go out in the first cycle, and both still see bit 2.
+    case = run.case
+    case.write_ctrl(0x00000005)
+    order = shuffled([run.blocks(engine, [512, 512, 512]) for engine in range(ENGINES)], run.rng)
+    cut = next(index for index in range(len(order) // 2, len(order)) if order[index].first)
+    mark = len(case.top.blocks)
+    case.send(order[:cut])
+    case.apb_reset(4, ADDRESS_ID, beat_beside=True)
+    case.read(ADDRESS_CTRL)
+    case.send(order[cut:])
+    run.checked.extend(case.top.blocks[mark:])
+    run.step(0x00000001, [512] * ENGINES)
+    case.read_counters()
+
+
+REPEATS_PARTS = (repeats_alternating, repeats_short_blocks, repeats_twice, repeats_at_the_sampling_point,
+                 repeats_new_frames, repeats_core_reset, repeats_apb_reset)
+
+
+def control_block_repeats(case):
+    run = RepeatingBlocks(case)
+    run.step(0x00000001, [1024] * ENGINES, True, check=False)
+    for part in REPEATS_PARTS:
+        part(run)
+    run.check()
+
+
+def searched(info):
+    return bool(info.ctrl & CTRL_ENABLE) and info.end - info.start >= 3
 
 
 def case_core_reset(case):

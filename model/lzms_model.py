@@ -94,6 +94,20 @@ def update_repeats(distance, literal_length, repeats):
     return (distance, rep0, rep1)
 
 
+@dataclass(frozen=True)
+class Decision:
+    """The selector at a searchable position: best scores of p, p + 1 and p + 2."""
+    position: int
+    scores: tuple
+    accepted: bool
+
+    def gain(self, ahead):
+        current, later = self.scores[0], self.scores[ahead]
+        if current is None or later is None:
+            return None
+        return later - current
+
+
 @dataclass
 class BlockInfo:
     start: int
@@ -103,6 +117,8 @@ class BlockInfo:
     protocol_error: bool
     ctrl: int
     sequences: list
+    decisions: list = None
+    repeats_left: tuple = INITIAL_REPEATS
 
 
 class Engine:
@@ -114,6 +130,7 @@ class Engine:
         self.compare_bytes = compare_bytes
         self.margins = margins
         self.blockrep = blockrep
+        self.trace = False
         self.reset()
 
     @classmethod
@@ -141,6 +158,7 @@ class Engine:
         self.memory.extend(data)
 
         # history start and repeat offsets
+        repeats_left = self.repeats
         frame_start = frame or self.after_reset
         protocol_error = not frame_start and self.ended_partial
         if frame_start:
@@ -157,16 +175,17 @@ class Engine:
         last = end - 3
         hash_candidates = self._insert(start, last)
 
+        decisions = [] if self.trace else None
         if ctrl & CTRL_ENABLE:
-            sequences = self._select(start, end, history_start, hash_candidates)
+            sequences = self._select(start, end, history_start, hash_candidates, decisions)
         else:
             sequences = [end_record(size)]
 
         self.after_reset = False
         self.ended_partial = size % LINE_BYTES != 0
         self.next_start = start + -(-size // LINE_BYTES) * LINE_BYTES
-        self.blocks.append(BlockInfo(start, end, history_start, frame_start,
-                                     protocol_error, ctrl, sequences))
+        self.blocks.append(BlockInfo(start, end, history_start, frame_start, protocol_error,
+                                     ctrl, sequences, decisions, repeats_left))
         return sequences
 
     def _insert(self, start, last):
@@ -212,7 +231,7 @@ class Engine:
                 best = (score, distance, length)
         return best
 
-    def _select(self, start, end, history_start, hash_candidates):
+    def _select(self, start, end, history_start, hash_candidates, decisions=None):
         first_margin, second_margin = self.margins
         sequences = []
         literal_start = start
@@ -236,6 +255,10 @@ class Engine:
                 later = best(position + 2)
                 if later is not None and later[0] - current[0] >= second_margin:
                     accept = False
+            if decisions is not None:
+                row = tuple(None if found is None else found[0]
+                            for found in (current, best(position + 1), best(position + 2)))
+                decisions.append(Decision(position, row, accept))
             if not accept:
                 position += 1
                 continue

@@ -3,9 +3,11 @@
 A match is written (LL, ML, OV, OFF) and the end record ("end", LL).
 """
 
+import dataclasses
 import os
 import subprocess
 import sys
+from types import SimpleNamespace
 
 import pytest
 
@@ -220,8 +222,8 @@ def beats(case):
 
 
 def test_margin_cases_keep_the_traffic():
-    base = gen_cases.build("blocks")
-    margin = gen_cases.build("blocks", revision="margin")
+    base = gen_cases.build("control")
+    margin = gen_cases.build("control", revision="margin")
     assert beats(margin) == beats(base)
     assert margin.top.expected != base.top.expected
     header = margin.files()["expect.hex"].splitlines()[:3]
@@ -229,9 +231,99 @@ def test_margin_cases_keep_the_traffic():
     assert header[2] == "// revision margin"
 
 
-def test_blockrep_control_case():
+def test_margin_blocks_case_ends_with_the_examples():
+    base = gen_cases.build("blocks")
+    case = gen_cases.build("blocks", revision="margin")
+    assert case.stimulus[:len(base.stimulus) - 1] == base.stimulus[:-1]
+    added = case.stimulus[len(base.stimulus) - 1:-1]
+    assert {gen_cases.field(word, 159, 156) for word in added} == {gen_cases.KIND_BEAT}
+
+    # each example's blocks on engine index % 4, in order, after the base's blocks
+    for engine in range(4):
+        examples = gen_cases.MARGIN_EXAMPLES[engine::4]
+        blocks = [bytes(record.data) for record in case.top.blocks if record.engine == engine]
+        planned = [data for example in examples for data, _ in example.blocks]
+        assert blocks[-len(planned):] == planned
+
+
+# margin examples
+
+def placed(example, margins=(4, 7)):
+    engine = Engine(margins=margins)
+    engine.trace = True
+    records = []
+    for data, frame in example.blocks:
+        sequences = engine.block(data, frame)
+        records.append(SimpleNamespace(info=engine.blocks[-1], sequences=sequences))
+    return records
+
+
+def test_trace_of_the_first_example():
+    # the specification's first example: 80 scores 10, 81 scores 13, 82 scores 9
+    data = plant(90, [(40, b"PQRS"), (10, b"QRSTU"), (80, b"PQRSTU")])
+    engine = Engine.of_revision("margin")
+    engine.trace = True
+    sequences = engine.block(data, True)
+    scored = [row for row in engine.blocks[0].decisions if row.scores[0] is not None]
+    assert [(row.position, row.scores, row.accepted) for row in scored] == [(80, (10, 13, 9), True)]
+    assert sequences == Engine.of_revision("margin").block(data, True)
+
+
+def test_margin_examples_cover_every_gain():
+    found = {(example.gains, example.to_end) for example in gen_cases.MARGIN_EXAMPLES}
+    assert found == {((3, -1), 47), ((4, 5), 47), ((None, 6), 47), ((None, 7), 47),
+                     ((3, None), 4), ((4, None), 4), ((None, 6), 5), ((None, 7), 5)}
+
+
+@pytest.mark.parametrize("example", gen_cases.MARGIN_EXAMPLES, ids=lambda example: example.name)
+def test_margin_example(example):
+    gen_cases.check_margin_example(example, placed(example), (4, 7))
+
+    # the base differs wherever a gain of 1 to 3 follows, which the examples at
+    # the margins' own values have only away from the block end
+    base = [record.sequences for record in placed(example, (1, 1))]
+    margin = [record.sequences for record in placed(example)]
+    assert (base != margin) == ((1, 1) in example.caught)
+
+
+def test_margin_check_refuses_a_wrong_gain():
+    example = gen_cases.MARGIN_EXAMPLES[0]
+    wrong = dataclasses.replace(example, gains=(4, -1))
+    with pytest.raises(ValueError, match="gains"):
+        gen_cases.check_margin_example(wrong, placed(example), (4, 7))
+
+
+def test_margin_check_refuses_a_moved_string():
+    # QRSTU at 51 gives a gain of 4, not 3
+    example = gen_cases.MARGIN_EXAMPLES[0]
+    data = gen_cases.planted(128, [(40, b"PQRS"), (51, b"QRSTU"), (80, b"PQRSTU")])
+    moved = dataclasses.replace(example, blocks=((data, True),))
+    with pytest.raises(ValueError, match="gains"):
+        gen_cases.check_margin_example(moved, placed(moved), (4, 7))
+
+
+def test_margin_check_refuses_margins_it_cannot_tell_apart():
+    example = gen_cases.MARGIN_EXAMPLES[0]
+    wrong = dataclasses.replace(example, caught=((4, 8),))
+    with pytest.raises(ValueError, match="same sequences"):
+        gen_cases.check_margin_example(wrong, placed(example), (4, 7))
+
+
+def test_margin_check_refuses_a_block_end_that_decides_nothing():
+    example = gen_cases.MARGIN_EXAMPLES[4]
+    wrong = dataclasses.replace(example, whole_gain=20)
+    with pytest.raises(ValueError, match="in one block"):
+        gen_cases.check_margin_example(wrong, placed(example), (4, 7))
+
+
+@pytest.fixture(scope="module")
+def blockrep_control():
+    return gen_cases.build("control", revision="blockrep")
+
+
+def test_blockrep_control_case(blockrep_control):
     base = gen_cases.build("control")
-    case = gen_cases.build("control", revision="blockrep")
+    case = blockrep_control
 
     # the base run comes first, unchanged
     assert case.stimulus[:len(base.stimulus) - 1] == base.stimulus[:-1]
@@ -252,12 +344,116 @@ def test_blockrep_control_case():
             assert record.sequences != other.sequences
             checked += 1
         previous[record.engine] = record
-    assert checked == 14
+    assert checked == 64
 
     ctrl_values = {record.ctrl for record in case.top.blocks if not record.frame}
     assert {0x5, 0x7, 0x4} <= ctrl_values
     assert any(record.ctrl == 0x5 and len(record.data) < 4 for record in case.top.blocks)
     assert any(record.ctrl == 0x5 and record.info.protocol_error for record in case.top.blocks)
+
+
+def opened_blocks(stimulus):
+    """Index of each beat that opens a block, with its engine and tuser."""
+    open_engines = set()
+    opened = {}
+    for index, word in enumerate(stimulus):
+        if gen_cases.field(word, 159, 156) != gen_cases.KIND_BEAT:
+            continue
+        engine = gen_cases.field(word, 147, 146)
+        if engine not in open_engines:
+            opened[index] = (engine, bool(gen_cases.field(word, 145, 145)))
+            open_engines.add(engine)
+        if gen_cases.field(word, 144, 144):
+            open_engines.discard(engine)
+    return opened
+
+
+def test_blockrep_writes_at_the_sampling_point(blockrep_control):
+    stimulus = blockrep_control.stimulus
+    opened = opened_blocks(stimulus)
+    edges = [index for index, word in enumerate(stimulus)
+             if gen_cases.field(word, 159, 156) == gen_cases.KIND_IDLE
+             and word & gen_cases.IDLE_END_RECORDS]
+    assert len(edges) == 13
+    values = set()
+    for index in edges:
+        write = stimulus[index + 1]
+        assert gen_cases.field(write, 159, 156) == gen_cases.KIND_WRITE
+        assert gen_cases.field(write, 43, 32) == gen_cases.ADDRESS_CTRL
+        assert not gen_cases.field(write, 48, 48)
+        assert index + 2 in opened
+        values.add(gen_cases.field(write, 31, 0))
+    assert values == {0x0, 0x1, 0x4, 0x5}
+
+
+def test_blockrep_resets_in_mid_traffic(blockrep_control):
+    stimulus = blockrep_control.stimulus
+    kinds = [gen_cases.field(word, 159, 156) for word in stimulus]
+    opened = opened_blocks(stimulus)
+
+    # rst_n: the bench reads after the rise, so no access lies inside, and the
+    # first beat after the resume opens a new frame
+    (reset,) = [index for index, kind in enumerate(kinds) if kind == gen_cases.KIND_CORE_RESET]
+    resume = kinds.index(gen_cases.KIND_RESUME, reset)
+    assert stimulus[reset] & gen_cases.CORE_RESET_READ_AFTER_RISE
+    assert set(kinds[reset + 1:resume]) == {gen_cases.KIND_BEAT}
+    assert gen_cases.KIND_BEAT in kinds[:reset] and opened[resume + 1][1]
+
+    # apb_presetn: a read of ENGINE_CTRL with bit 2, and a block's first beat beside it
+    (reset,) = [index for index, kind in enumerate(kinds) if kind == gen_cases.KIND_APB_RESET]
+    assert stimulus[reset] & gen_cases.APB_RESET_BEAT_BESIDE
+    read = stimulus[reset + 1]
+    assert kinds[reset + 1] == gen_cases.KIND_READ
+    assert (gen_cases.field(read, 43, 32), gen_cases.field(read, 31, 0)) == (gen_cases.ADDRESS_CTRL, 0x5)
+    assert reset + 2 in opened and not opened[reset + 2][1]
+    assert gen_cases.KIND_BEAT in kinds[:reset]
+
+
+def test_blockrep_bit_2_twice_and_with_new_frames(blockrep_control):
+    records = blockrep_control.top.blocks
+    by_engine = {}
+    for record in records:
+        by_engine.setdefault((record.engine, record.segment), []).append(record)
+    pairs = [(earlier, later) for blocks in by_engine.values()
+             for earlier, later in zip(blocks, blocks[1:])
+             if earlier.ctrl == later.ctrl == 0x5 and not earlier.frame and not later.frame
+             and len(earlier.data) > 4 and len(later.data) > 4]
+    assert len(pairs) >= 4
+    for _, later in pairs:
+        first = next(sequence for sequence in later.sequences if not sequence.end)
+        assert first.off == later.info.repeats_left[0] and first.ov == first.off + 3
+
+    frames = [record for record in records if record.frame and record.ctrl == 0x5
+              and record.info.repeats_left != INITIAL_REPEATS]
+    assert len(frames) == 8
+    for record in frames:
+        first = next(sequence for sequence in record.sequences if not sequence.end)
+        assert first.off in record.info.repeats_left and first.ov == first.off + 3
+
+
+def test_repeats_check_refuses_a_hidden_reset():
+    case = gen_cases.Case("hidden", 1, revision="blockrep")
+    run = gen_cases.RepeatingBlocks(case)
+    run.step(0x00000001, [1024] * 4, True, check=False)
+    run.step(0x00000005, [512] * 4)
+    run.check()
+
+    # records of other lengths: the next blocks match first at an offset that
+    # the previous blocks never left, so a reset would not show
+    run.records = run.records[1:] + run.records[:1]
+    run.step(0x00000005, [512] * 4)
+    with pytest.raises(ValueError, match="does not show a reset"):
+        run.check()
+
+
+def test_stimulus_flags():
+    case = gen_cases.Case("flags", 1)
+    case.wait_end_records()
+    assert case.stimulus[-1] == (gen_cases.KIND_IDLE << 156) | 1
+    case.apb_reset(4, gen_cases.ADDRESS_ID, beat_beside=True)
+    assert case.stimulus[-1] == (gen_cases.KIND_APB_RESET << 156) | (gen_cases.ADDRESS_ID << 32) | 0x104
+    with pytest.raises(ValueError, match="without accesses"):
+        case.core_reset(8, [], 0, [(gen_cases.ADDRESS_CTRL, None)], read_after_rise=True)
 
 
 def test_generator_writes_a_revision(tmp_path):
