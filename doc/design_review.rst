@@ -10,7 +10,8 @@ finding below held for the plan as written. The specification carries the
 fixes, and the last column names the test or run that shows each one.
 
 A review of the two revisions after netlist freeze, of their specification
-and of the revision plan added R6 to R15. Their fixes are in the
+and of the revision plan added R6 to R15. A probe of the revisions' bench
+found R16 in the frozen base's interface. Their fixes are in the
 specification, the interface specification, the revision plan and the
 revisions' RTL patches. Where the covering bench case is still to be written
 with the revision's testbench, the last column says so, and a run that has
@@ -134,4 +135,11 @@ R15          "Deferring to the one after needs a gain of 7" low      The specifi
              ``margin`` takes 81, although 82 lies 8 above
              80.
 
+R16          A core reset of exactly 4 cycles, the          medium   The interface asks for at least 5 cycles.    not covered by a base case (the
+             interface's minimum then, with a beat offered           The reset reaches the staging through four   base cases reset for 8 and 240
+             in the first cycle after ``rst_n`` rises:               register stages (two to synchronize, one     cycles); a probe of the revisions'
+             ``raw_tready`` is still 1 from before the               for the tree of each unit, one in the unit), bench saw 4 cycles lose the beat and
+             reset reaches the staging, the beat is taken            so ``raw_tready`` falls 5 cycles after       5 and 6 cycles pass
+             and then lost in the reset.                             ``rst_n`` falls. The RTL is frozen and
+                                                                     stays.
 ============ ============================================== ======== ============================================ ====================================

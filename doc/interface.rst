@@ -238,8 +238,10 @@ Resets
 ``rst_n`` resets the core domain alone: the engines (history, hash table,
 repeat offsets, positions), the staging buffers and sequence queues with
 everything in them, the counters and ENGINE_CTRL. ``rst_n`` is asserted for at
-least 4 ``clk`` cycles with the clock running. The core leaves reset about 4
-cycles after ``rst_n`` rises. ``raw_tready`` is 0 until then, and a beat
+least 5 ``clk`` cycles with the clock running, because the reset reaches the
+units through four register stages and ``raw_tready`` falls only 5 cycles
+after ``rst_n`` falls. The core leaves reset about 4 cycles after ``rst_n``
+rises. ``raw_tready`` is 0 until then, and a beat
 offered in the first cycle after ``rst_n`` rises waits and is then taken. Each
 engine clears its hash table in 128 cycles before taking a line, so the first
 beats wait in staging meanwhile. Bytes of blocks cut by the reset are lost,

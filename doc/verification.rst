@@ -347,8 +347,10 @@ to about 38 cycles after the register write look the same at the ports,
 because no block's first beat can be accepted before ``apb_pready``. Nor can a
 design that takes bit 2 at the window write instead of from the queued line be
 told apart, because with STATUS bits 3:0 at 0 before each write every block
-has ended by then. A core reset of 4 cycles, the
-interface's minimum, was also tried in a scratch stimulus. On the frozen base
-RTL and testbench it showed ``raw_tready`` at 1 right after the rise and lost
-the 16 bytes of a beat taken there, while 5 and 6 cycles passed. The cases
-therefore use longer resets, and the 4-cycle case is open.
+has ended by then. A core reset of 4 cycles, then the interface's minimum,
+was also tried in a scratch stimulus. On the frozen base RTL and testbench it
+showed ``raw_tready`` at 1 right after the rise and lost the 16 bytes of a
+beat taken there, while 5 and 6 cycles passed. The reset reaches the staging
+through four register stages, so the interface now asks for at least 5 cycles
+(design review, R16). No committed case resets for exactly 5 cycles: the base
+cases use 8 and 240, and the revisions' 24.

@@ -423,7 +423,7 @@ class Case:
     def core_reset(self, cycles, order, cut, accesses=(), read_after_rise=False):
         """Sends order up to cut, resets the core, lists the rest of the cut blocks, makes the
         APB accesses (address and data, None for a read) while the core is in reset, resumes."""
-        if not 4 <= cycles <= 255:
+        if not 5 <= cycles <= 255:
             raise ValueError(f"a core reset of {cycles} cycles")
         if read_after_rise and accesses:
             raise ValueError("a read after the rise needs a reset without accesses")
