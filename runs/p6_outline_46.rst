@@ -94,7 +94,9 @@ their verdicts of this run are not used). The engine's run::
         fail setup_slack_ns: 0.15799, recorded as 0.081956 (within 0.0235)
 
 ``record`` fails only because ``runs/signoff.csv`` holds P5's outline and
-slack; the recorded run is P7. Every other check passed, the goal on the die
+slack; the recorded run is P7. The top's run was stopped once P7 had been
+started, after lock, size, structure, design, equiv, bench, coverage, rtl,
+gatesim, placement, mutants, grid and macros had passed. Every other check passed, the goal on the die
 area too (36,840 um2, at most 37,000): setup +158.0 ps at SS, hold +11.3 ps
 at FF, IR 0.471% (0.6%), utilization 46.15%, 98.0 mW.
 
