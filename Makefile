@@ -55,9 +55,9 @@ test: ci
 # u_engine0's M6 straps
 power-sources: $(TOP)/results/6_final.def $(ENGINE)/results/6_final.def
 	$(PYTHON) scripts/power_sources.py --def $(TOP)/results/6_final.def --layer M7 --pitch 21.6 --offset 5.4 \
-	  --toml signoff/lzms_top.toml
+	  --toml signoff/lzms_top.common.toml
 	$(PYTHON) scripts/power_sources.py --def $(ENGINE)/results/6_final.def --layer M6 \
-	  --above $(TOP)/results/6_final.def --above-layer M7 --instance u_engine0 --toml signoff/lzms_engine.toml
+	  --above $(TOP)/results/6_final.def --above-layer M7 --instance u_engine0 --toml signoff/lzms_engine.common.toml
 
 .PHONY: power-sources
 
@@ -76,7 +76,7 @@ endef
 
 # The engine's run is repeated only when its layout, views or configuration change.
 ENGINE_SIGNOFF_INPUTS := $(ENGINE_GDS) $(ENGINE_LEF) $(ENGINE_SPLIT_LEF) $(ENGINE_VIEW_LIBS) $(ENGINE_SPEFS) \
-  signoff/lzms_engine.toml signoff/lzms_engine.limits.toml
+  signoff/lzms_engine.toml signoff/lzms_engine.common.toml signoff/lzms_engine.limits.toml
 
 $(SIGNOFF_VERDICTS)/lzms_engine.status: $(ENGINE_SIGNOFF_INPUTS)
 	$(call signoff_level,lzms_engine)
