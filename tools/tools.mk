@@ -30,20 +30,23 @@ define run_synthesis
 endef
 
 # reference for the equivalence check: the RTL as word-level cells
-# $(1) level folder, $(2) top, $(3) RTL files, $(4) black boxes, $(5) macro Liberty
+# $(1) level folder, $(2) top, $(3) RTL files, $(4) black boxes, $(5) macro Liberty,
+# $(6) outputs that the netlist compared lacks (scan outputs of a routed netlist)
 define run_reference
 	@mkdir -p $(1)/synth $(1)/logs
 	$(SYNTH_TOOL) ref --top $(2) $(foreach lib,$(SS_LIB_FILES) $(5),--lib $(lib)) \
-	  $(foreach box,$(4),--blackbox $(box)) --threads $(TOOL_THREADS) \
+	  $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(6),--remove-port $(port)) --threads $(TOOL_THREADS) \
 	  --findings $(1)/synth/ref.findings -o $(1)/synth/ref.v $(3) \
 	  > $(1)/logs/ref.log 2>&1 || { tail -40 $(1)/logs/ref.log; exit 1; }
 endef
 
 # equivalence: synthesized netlist against the RTL
 # eqcheck refuses paths through links and inputs in its working folder, so it
-# runs in the level's real folder with the inputs in synth/.
+# runs in the level's real folder (resolved as the recipe runs, since the
+# folder may be new) with the inputs in synth/.
 # $(1) level folder, $(2) top, $(3) macro Liberty, $(4) clocks, $(5) resets
-# held for the first cycles (name=level)
+# held for the first cycles (name=level), $(6) inputs held throughout
+# (name=level, the scan enable of a routed netlist)
 # With several clocks the job needs control_rule: off, and glitches and
 # crossings are then not checked here.
 EQUIV_WALL_S ?= 3600
@@ -68,9 +71,38 @@ define run_equivalence
 	  $(if $(word 2,$(4)),echo "control_rule: off";) \
 	  $(if $(5),echo "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(5))))}"; \
 	    echo "reset_cycles: $(EQUIV_RESET_CYCLES)";) \
+	  $(if $(6),echo "constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(6))))}";) \
 	} > $(1)/eqcheck.yaml
-	cd $(realpath $(1)) && $(EQUIV_TOOL) --config eqcheck.yaml > logs/eqcheck.run 2>&1; \
+	cd $(1) && cd "$$(pwd -P)" && $(EQUIV_TOOL) --config eqcheck.yaml > logs/eqcheck.run 2>&1; \
 	  status=$$?; tail -3 logs/eqcheck.run; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
+	mv $(1)/logs/eqcheck.run $(1)/logs/equivalence.log
+endef
+
+# equivalence of a layout's netlist with the synthesized one, register by
+# register from the first cycle (registers keep their names through layout)
+# The pulse rule is off: on the base's own routed engine it stopped the check
+# (control-hazard, exit 2) at a port register behind hold buffers, and
+# glitches are left to timing. eqcheck runs in the folder's real path, which
+# may not exist until the recipe runs, with both netlists in netlists/.
+# $(1) folder, $(2) top, $(3) macro Liberty, $(4) clocks, $(5) inputs held (name=level)
+define run_netlist_equivalence
+	@mkdir -p $(1)/logs
+	{ echo "input_paths: ['netlists/golden.v', 'netlists/candidate.v']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(abspath $(strip $(SS_LIB_FILES) $(3))))]"; \
+	  echo "registers: paired"; \
+	  echo "control_rule: off"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]"; \
+	  $(if $(5),echo "constants: {$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(5))))}";) \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'logs/eqcheck.json'"; \
+	  echo "log_file: 'logs/eqcheck.log'"; \
+	} > $(1)/eqcheck.yaml
+	cd $(1) && cd "$$(pwd -P)" && $(EQUIV_TOOL) --config eqcheck.yaml > logs/eqcheck.run 2>&1; \
+	  status=$$?; tail -1 logs/eqcheck.run; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status (only 0 passes)"; exit 1; fi
 	mv $(1)/logs/eqcheck.run $(1)/logs/equivalence.log
 endef
