@@ -9,12 +9,19 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/eco.mk
 
 LEVELS := lzms_engine lzms_top
 
 .PHONY: all ci test cases model-test bench coverage mutants early signoff-lock
 
-all: engine-place top-place
+REVISIONS := margin blockrep
+
+# the hand-off views of both levels, of the base and of each revision
+all: handoff
+handoff: engine-all top-all $(addprefix eco-handoff-,$(REVISIONS))
+
+.PHONY: handoff
 
 # test cases from the reference model
 cases:
@@ -100,6 +107,25 @@ signoff-own: top-all
 signoff-targets: signoff-engine signoff-top
 	$(MAKE) -k CHECK_STAGE=routed check-targets drc-markers > $(SIGNOFF_VERDICTS)/targets.log 2>&1; \
 	  echo "$$?" > $(SIGNOFF_VERDICTS)/targets.status; tail -16 $(SIGNOFF_VERDICTS)/targets.log
+
+# Each revision: the engine's run on its ECO layout, then the top's with the
+# revision's engine views. Their own checks follow the base's pattern.
+define signoff_revision
+signoff-engine-$(1): eco-handoff-$(1)
+	$(MAKE) --no-print-directory eco-engine-equivalence-$(1)
+	$$(call signoff_level,lzms_engine-$(1))
+
+signoff-top-$(1): signoff-engine-$(1)
+	$$(call signoff_level,lzms_top-$(1))
+
+.PHONY: signoff-engine-$(1) signoff-top-$(1)
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call signoff_revision,$(revision))))
+
+signoff-revisions: $(addprefix signoff-top-,$(REVISIONS))
+
+.PHONY: signoff-revisions
 
 signoff: signoff-own signoff-targets
 	@status=0; for part in lzms_engine lzms_top own targets; do \

@@ -120,10 +120,10 @@ R12          A core reset returns ENGINE_CTRL to 0x00000001 low      The interfa
              and so turns bit 2 off, while the source may            source after a core reset until ENGINE_CTRL  of the revision (each reset in
              send from the first cycle after the reset, and          is written again.                            mid-traffic)
              a later write would meet its block.
-R13          The plan said that the engine's chains and the low      The plan gives the counts per chain. All     scan shift check on the ECO's
-             top's chains hold five more flops, without              five join each engine's chain 1 (1,343 to    renewed chain reports; not yet run
-             saying which chains.                                    1,348), and the top's chains 0, 3, 4 and 6
-                                                                     take five each, 20 in all.
+R13          The plan said that the engine's chains and the low      The plan gives the counts per chain. In the  scan shift check on the ECO's
+             top's chains hold five more flops, without              ECO all five joined each engine's chain 2    renewed chain reports; not yet run
+             saying which chains.                                    (1,344 to 1,349), and the top's chains that
+                                                                     hold an engine's chain 2 take five each.
 R14          Two sentences contradicted the revision.       low      The block's sequences follow the Sequences   ``test_bit_set_then_clear_in_one_frame``,
              "Sequences follow the base" and "each OV is             rules from the reset offsets, and the        ``test_decoding_a_frame_with_bit_2``
              correct for a decoder that has seen every               interface's decoder sentence holds unless

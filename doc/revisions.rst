@@ -79,45 +79,26 @@ New registers
 -------------
 
 All five are ``SDFHx1`` scan flops like the rest of the engine, with ``SE`` on
-the scan enable net, and each is placed beside the register whose leaf and
-chain it joins:
+the scan enable net. The ECO places each beside its fan-in and fan-out, hangs
+its clock pin on the nearest leaf net of its own clock (``clk`` for
+``ctrl_word_q[2]``, the entry's clock gate ``u_gate`` for ``line[138]``) and
+splices it into the scan chain whose flop lies nearest to it:
 
-================================== ========================== ============================ ===============================
-register                           clock                      leaf                         scan chain
-================================== ========================== ============================ ===============================
-``ctrl_word_q[2]``                 ``clk``, not gated         that of ``ctrl_word_q[1]``   right after ``ctrl_word_q[1]``
-``u_input.g_entry[i].line[138]``   the entry's own gate       that of ``line[137]`` of the right after ``line[137]`` of
-                                   (``u_gate``)               same entry                   the same entry
-================================== ========================== ============================ ===============================
+================================== ========================== ===============================
+register                           clock                      leaf
+================================== ========================== ===============================
+``ctrl_word_q[2]``                 ``clk``, not gated         an existing leaf of ``clk``
+``u_input.g_entry[i].line[138]``   the entry's own gate       the gated leaf of that entry
+                                   (``u_gate``)
+================================== ========================== ===============================
 
-In the base's routed engine, ``ctrl_word_q[1]`` and ``line[137]`` of all four
-entries lie on chain 1, so all five new flops join that chain. The top's
-chains pass through the engines' chains, and chain 1 of each engine lies in a
-different chain of the top, so four of the top's eight chains grow by five
-flops each, 20 in all. The counts below are from the stitch reports of the 46%
-layouts, and the revision's are what the ECO gives when it places the flops
-as planned:
-
-====== ===== ====== ============ =====================
-level  chain base   ``blockrep`` engine chain inside
-====== ===== ====== ============ =====================
-engine 0     1,344  1,344
-engine 1     1,343  1,348
-engine 2     1,344  1,344
-engine 3     1,343  1,343
-top    0     3,399  3,404        ``u_engine0`` chain 1
-top    1     3,398  3,398
-top    2     3,399  3,399
-top    3     4,035  4,040        ``u_engine1`` chain 1
-top    4     3,399  3,404        ``u_engine2`` chain 1
-top    5     3,398  3,398
-top    6     4,035  4,040        ``u_engine3`` chain 1
-top    7     87     87           none (``apb_pclk``)
-====== ===== ====== ============ =====================
-
-The longest chain of the top grows from 4,035 to 4,040 flops. The ECO renews
-both chain reports, since the flat scan shift check judges the chains against
-the top's report.
+In the ECO all five joined the engine's chain 2, which grows from 1,344 to
+1,349 flops, while chains 0, 1 and 3 keep 1,344, 1,343 and 1,343. The top's
+chains pass through the engines' chains, so the top chains that hold chain 2
+of an engine grow by five flops each. The ECO writes the engine's chain
+report again, and the top's report of the revision is derived from it and
+from the top's netlist, since the flat scan shift check judges the chains
+against the top's report.
 
 New timed path at the top
 -------------------------
@@ -136,8 +117,10 @@ Testbench
 
 The testbench decodes every sequence itself and checks each ``OV`` against
 its own repeat offsets, which it resets at frame starts. In ``blockrep`` it
-must reset them also at a block whose ENGINE_CTRL value has bit 2 set. That is
-a few lines in the block start of the decoder, in the revision's own patch.
+resets them also at a block whose ENGINE_CTRL value has bit 2 set, which
+``eco/blockrep/tb.patch`` adds together with the stimulus flags of the
+revision's own part of ``control`` (Rajkot-LZMS verification, Revisions after
+netlist freeze).
 
 Bench cases
 ===========
@@ -149,8 +132,9 @@ change.
 ============ ================================================================
 revision     cases
 ============ ================================================================
-``margin``   all eleven, with margins of 4 and 7. The traffic is the base's,
-             while the expected sequences and the counters read back differ.
+``margin``   all eleven, with margins of 4 and 7, and ``blocks`` ends with
+             eight examples of gains of 3 and 4 at ``p + 1`` and 6 and 7 at
+             ``p + 2``, mid-block and at a block's end.
 ``blockrep`` all eleven, and ``control`` ends with a part of its own. Each
              engine repeats a record of its own length, so that a block's
              first match is a repeat code only where the offsets were not
@@ -191,11 +175,26 @@ The copy is then signed off like the base:
 #. Bench, coverage and mutants on the copy, with sign-off configurations of the
    revision that name the copy's design files and include the locked limits
    unchanged.
-#. The ECO, a layout stage script on the base's routed engine database in
-   OpenROAD's commands. It adds the cells and flops, connects and legalizes
-   them beside their neighbours, stitches the new flops into their chains,
-   routes the changes, repairs, extracts and writes the engine's netlist, SPEF
-   and views (LEF, Liberty, GDS) again.
+#. The revision's engine RTL is synthesized as the base's, and the patch
+   finder (``scripts/eco_patch.py``) finds the changed logic. It simulates the
+   base's routed netlist and the revision's synthesized netlist on the same
+   random values of every register, macro output and input, with the cells'
+   functions from the Liberty, and matches nets by their signatures. A base
+   net that the revision lacks, in the fan-in of a register whose next state
+   differs, is a candidate point; flipping it shows which revision net would
+   take its loads. The finder takes the points that mend the most patterns for
+   the fewest cells, copies each replacement's cone from the revision's
+   netlist, cut at nets that the base already has, sweeps the dead gates, and
+   checks the patch again on patterns whose inputs behind the points are drawn
+   anew. New registers come in by name. Its record lists every point with its
+   signatures and cell count.
+#. The ECO, a layout script on the base's routed engine database in OpenROAD's
+   commands (``flow/eco.tcl``, and ``eco/REV/eco.tcl`` for each revision). It
+   applies the netlist edit, places the new cells beside their fan-in and
+   fan-out, legalizes them with every other cell locked, joins new flops to a
+   leaf of their clock and to a scan chain, repairs the touched paths only,
+   routes incrementally, fills, and writes the engine's netlist, SPEF by
+   corner, views (LEF, Liberty one corner a session) and GDS again.
 #. Equivalence of the ECO's netlist with the patched RTL.
 #. The sign-off command on the engine and then on the top, which keeps its own
    netlist and layout and reads the engine's new views, and the project's own
@@ -255,7 +254,8 @@ a few gates.
 The RTL patches in ``eco/margin`` and ``eco/blockrep`` differ from the drafts
 in comments only. Built by ``make eco-REV`` and run through the design's bench
 with the sign-off command, ``margin`` passes all twelve runs. ``blockrep``
-passes eleven, and ``control`` fails on the bench's own ``OV`` check, as the
-revision's testbench patch is not yet in ``eco/blockrep``. With the draft
-testbench patch in its place, ``blockrep`` passes all twelve. Synthesized with
+passed eleven at the time, and ``control`` failed on the bench's own ``OV``
+check, as the revision's testbench patch was not yet in ``eco/blockrep``.
+With the draft testbench patch in its place, ``blockrep`` passed all twelve,
+and with ``eco/blockrep/tb.patch`` it does. Synthesized with
 the project's synthesis, both patches give the figures of the table above.

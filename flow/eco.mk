@@ -122,13 +122,20 @@ $$(ECO_EQUIV_$(1))/logs/equivalence.log: $$(ECO_$(1))/stamps/equivalence.sha
 	cp -r $$(ECO_$(1))/synth/stages $$(ECO_EQUIV_$(1))/synth/stages
 	$$(call run_equivalence,$$(ECO_EQUIV_$(1)),lzms_engine,$(ENGINE_MACRO_LIBS),clk,,scan_en=0)
 
-eco-engine-$(1): $$(ECO_OUTPUTS_$(1))
+eco-engine-outputs-$(1): $$(ECO_OUTPUTS_$(1))
 	@cat $$(ECO_$(1))/reports/eco_changes.rpt | head -4
 eco-engine-synth-$(1): $$(ECO_$(1))/synth/synth.v
 eco-engine-patch-$(1): $$(ECO_$(1))/synth/eco_patch.tcl
-eco-engine-equivalence-$(1): $$(ECO_EQUIV_$(1))/logs/equivalence.log
+eco-engine-equivalence-outputs-$(1): $$(ECO_EQUIV_$(1))/logs/equivalence.log
 
-.PHONY: eco-engine-$(1) eco-engine-synth-$(1) eco-engine-patch-$(1) eco-engine-equivalence-$(1)
+# The revision's copy of the sources is written first, by a make of its own,
+# since the design files that the rules above name are read from it.
+eco-engine-$(1) eco-engine-equivalence-$(1): eco-engine%-$(1):
+	$(MAKE) --no-print-directory eco-$(1)
+	$(MAKE) --no-print-directory eco-engine$$*-outputs-$(1)
+
+.PHONY: eco-engine-$(1) eco-engine-outputs-$(1) eco-engine-synth-$(1) eco-engine-patch-$(1)
+.PHONY: eco-engine-equivalence-$(1) eco-engine-equivalence-outputs-$(1)
 endef
 
 $(foreach revision,$(ENGINE_ECO_REVISIONS),$(eval $(call engine_eco,$(revision))))
@@ -148,3 +155,36 @@ eco-patch-fault: $(ENGINE_ECO_PATCHER) $(PROJECT_ROOT)/tests/eco/base.v $(PROJEC
 	grep "eco_patch: FAIL" $(ENGINE_ECO_FAULT)/bad.log
 
 .PHONY: eco-patch-fault
+
+# The top of a revision keeps the base's netlist, layout and parasitics. Its
+# GDS is the base's layout streamed with the revision's engine, and its
+# Liberty views are written again with the revision's engine views.
+# $(1) revision
+define top_eco
+ECO_TOP_$(1) := $(ENGINE_ECO_ROOT)/$(1)/lzms_top
+ECO_TOP_LEFS_$(1) = $(call macro_lefs,$(TOP_MACROS)) $$(ECO_$(1))/views/lzms_engine.lef
+ECO_TOP_ENV_$(1) = $$(call layout_env,$(TOP),lzms_top,$(TOP_CFG),$(TOP_NETLIST),$(TOP_SDC),$$(ECO_TOP_LEFS_$(1)),$(TOP_MACRO_LIBS))
+
+$$(ECO_TOP_$(1))/results/6_final.gds: $(TOP)/results/6_final.odb $$(ECO_$(1))/results/6_final.gds $$(ECO_$(1))/views/lzms_engine.lef $(FLOW_DIR)/stream_gds.py
+	@mkdir -p $$(dir $$@)
+	$$(call stream_gds,$(TOP)/results/6_final.def,lzms_top,$$(ECO_TOP_LEFS_$(1)),$$(ECO_$(1))/results/6_final.gds,$$@)
+
+$$(ECO_TOP_$(1))/views/lzms_top_%.lib: $(TOP)/results/6_final_%.spef $$(ECO_$(1))/views/lzms_engine_%.lib $(FLOW_DIR)/abstract.tcl
+	$$(call run_layout,$(FLOW_DIR)/abstract.tcl,$$(ECO_TOP_$(1))/logs/7_views_$$*.log,$$(ECO_TOP_ENV_$(1)) \
+	  FLOW_LIBS='$$($$*_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $$(ECO_$(1))/views/lzms_engine_$$*.lib' \
+	  FLOW_VIEW_CORNER=$$* FLOW_VIEWS=$$(ECO_TOP_$(1))/views FLOW_VIEW_LEF=$$(if $$(filter SS,$$*),1,0))
+
+$$(ECO_TOP_$(1))/views/lzms_top.lef: $$(ECO_TOP_$(1))/views/lzms_top_SS.lib
+
+eco-top-outputs-$(1): $$(ECO_TOP_$(1))/results/6_final.gds \
+  $$(foreach corner,$(ENGINE_VIEW_CORNERS),$$(ECO_TOP_$(1))/views/lzms_top_$$(corner).lib) $$(ECO_TOP_$(1))/views/lzms_top.lef
+
+# hand-off views of the revision at both levels, on the base's routed top
+eco-handoff-$(1): top-all
+	$(MAKE) --no-print-directory eco-engine-$(1)
+	$(MAKE) --no-print-directory eco-top-outputs-$(1)
+
+.PHONY: eco-handoff-$(1) eco-top-outputs-$(1)
+endef
+
+$(foreach revision,$(ENGINE_ECO_REVISIONS),$(eval $(call top_eco,$(revision))))
