@@ -7,15 +7,40 @@ accelerator. The accelerator carries four of these blocks, one per compression
 pipeline. Everything seen at the ports is in the interface specification
 (Rajkot-LZMS interface), and the stream pins' order in the pin order document.
 
+Revisions
+=========
+
+Three revisions of the block are delivered. The base is the frozen design.
+``margin`` and ``blockrep`` are each taken from the base on its own, as an
+ECO on the base's routed engine (Rajkot-LZMS specification, Revisions after
+netlist freeze). Neither contains the other. In both, only the engine's
+layout changes: the top's netlist, placement, routing and pins are the base's,
+so the accelerator's floorplan, pin order and supply do not depend on the
+revision.
+
+============ ========================================================== =======================
+revision     function                                                   ENGINE_CTRL
+============ ========================================================== =======================
+base         as specified                                               bits 1:0; 31:2 reserved
+``margin``   defers only for a gain of 4 at ``p + 1`` or 7 at ``p + 2`` bits 1:0; 31:2 reserved
+``blockrep`` bit 2 resets the repeat offsets to 1, 4 and 8 at each      bits 2:0; 31:3 reserved
+             block start
+============ ========================================================== =======================
+
+A frame written with bit 2 set on any block but its first is not a standard
+Zstandard frame until the entropy-coding block re-derives each ``OV`` from
+``OFF`` and ``LL`` with its own repeat offsets (interface, Repeat offsets).
+
 Hand-off views
 ==============
 
-``make`` builds every view of both levels from a clean checkout. The views of
-``lzms_top`` are what the accelerator reads. The engine's views are internal,
-but are kept for the accelerator's own flat checks.
+``make`` builds every view of both levels of all three revisions from a clean
+checkout (``make handoff``). The views of ``lzms_top`` are what the
+accelerator reads. The engine's views are internal, but are kept for the
+accelerator's own flat checks.
 
 ============== ===================================================== ========================
-view           file                                                  note
+view           base                                                  note
 ============== ===================================================== ========================
 GDS            ``build/lzms_top/results/6_final.gds``                engines merged in
 LEF            ``build/lzms_top/views/lzms_top.lef``                 abstract, pins on M4-M7
@@ -26,27 +51,62 @@ SDC            ``constraints/lzms_top.sdc``                          ``SIGNOFF_M
                                                                      or shift
 ============== ===================================================== ========================
 
+For a revision ``REV`` (``make eco-handoff-REV``), the top's netlist, SPEF,
+SDC and LEF are the base's, and the views that change are:
+
+============== ========================================================== ========================
+view           revision ``REV``                                           note
+============== ========================================================== ========================
+GDS            ``build/eco/REV/lzms_top/results/6_final.gds``             the base's top with the
+                                                                          revision's engine merged
+Liberty        ``build/eco/REV/lzms_top/views/lzms_top_{SS,TT,FF}.lib``   from the revision's
+                                                                          engine views
+engine views   ``build/eco/REV/lzms_engine/results/6_final.{gds,v}``,     netlist, SPEF by corner,
+               ``6_final_{SS,TT,FF}.spef`` in the same folder, and        LEF, Liberty by corner
+               ``build/eco/REV/lzms_engine/views/lzms_engine.lef``,
+               ``lzms_engine_{SS,TT,FF}.lib``
+============== ========================================================== ========================
+
 The SRAM macros have typical-only timing views, so every figure that rests on
-them is an estimate and carries a 10% derate.
+them is an estimate and carries a 10% derate. Power and IR drop rest on the
+same views and are estimates as well.
+
+Placement and supply
+====================
+
+The top's die is 690.984 x 345.492 um. The four engines (162.216 x 227.102
+um each) stand in a row along the north edge, all in orientation N, with their
+origins at x = 11.04, 183.256, 355.472 and 527.688 um and y = 117.12 um. The
+logic strip below them holds the staging buffers, the sequence collector and
+the registers.
+
+The block's supply pins are its M7 straps, which cover the whole die. The
+block's static IR analysis feeds them where the accelerator's M8 grid crosses
+them, and the drop allowed inside the block is 2% per rail (1.4% at the top
+and 0.6% in each engine). Each engine's own supply pins are its M6 straps, fed
+where the top's M7 straps cross them. The accelerator's own drop comes on top
+of that.
 
 Clocks and resets
 =================
 
 ``clk`` (850 MHz) and ``apb_pclk`` (100 MHz) are unrelated, and the block
 synchronizes everything between them itself. Both enter on the north edge.
-``rst_n`` may be asserted asynchronously but must stay low for at least four
+``rst_n`` may be asserted asynchronously but must stay low for at least five
 ``clk`` cycles with the clock running, because the block samples it with a
-two-stage synchronizer (ASAP7's scan flops have no asynchronous reset).
-``apb_presetn`` must be deasserted synchronously to ``apb_pclk``.
+two-stage synchronizer and spreads it through two more register stages
+(ASAP7's scan flops have no asynchronous reset). ``apb_presetn`` must be
+deasserted synchronously to ``apb_pclk``.
 
-The top's clock tree reaches each engine's ``clk`` pin early by the engine's own
-insertion delay, so both sides of every engine boundary see about the same
-clock. The tree builder balances the engine's latest register against the
-top's; after routing that left the engines' registers 35 to 50 ps early, so
-each engine's ``clk`` pin has one more buffer ahead of it. Flat timing reports
-the clock arrival at the registers on both sides of each boundary, with and
-without the OCV derates. An accelerator that checks the block flat must read
-each engine instance's netlist and parasitics (``read_spef -path u_engineN``).
+Each engine's registers are clocked 212 ps after its ``clk`` pin at SS (155 ps
+at TT, 123 ps at FF, the engine's own sign-off run of P7; the ECOs keep the
+engine's tree). The top's clock tree reaches each engine's ``clk`` pin early
+by about that delay, with one buffer ahead of each pin, so both sides of every
+engine boundary see about the same clock. Flat timing reports the clock
+arrival at the registers on both sides of each boundary, with and without the
+OCV derates, and holds the registers' skew to 60 ps without the derates. An
+accelerator that checks the block flat must read each engine instance's
+netlist and parasitics (``read_spef -path u_engineN``).
 
 Test
 ====
@@ -55,15 +115,9 @@ Test
 ``scan_en`` at 1 shifts. Eight chains run from ``scan_in[7:0]`` to
 ``scan_out[7:0]``. Chains 0 to 6 are in the ``clk`` domain and hold the
 engines' chains; chain 7 holds the APB domain's flops and is timed on
-``apb_pclk``. Shift runs at 100 MHz on both clocks.
-
-Power
-=====
-
-The block's supply pins are its M7 straps, which cover the whole die. The
-block's static IR analysis feeds them where the accelerator's M8 grid crosses
-them, and the drop allowed inside the block is 2% per rail (1.4% at the top
-and 0.6% in each engine). The accelerator's own drop comes on top of that.
+``apb_pclk``. Shift runs at 100 MHz on both clocks. In ``blockrep`` the
+engines' five new flops lengthen the top's chains that pass through each
+engine's chain 2 (Rajkot-LZMS revision plan, New registers).
 
 Software
 ========
@@ -74,4 +128,15 @@ for all four engines, so firmware changes it only while STATUS bits 3:0 are all
 0 (Rajkot-LZMS interface, ENGINE_CTRL changes). A source that
 sends whole 128 KB blocks one engine at a time gets about one engine's rate,
 since all engines share ``raw_tready``; turning between engines at least every
-2 KB gives the full 3,187 MB/s.
+2 KB gives the full 3,187 MB/s. After a core reset, ENGINE_CTRL is 0x00000001
+again: firmware that uses bit 1 or, in ``blockrep``, bit 2 writes it before
+the source sends again.
+
+Open items
+==========
+
+The top's DRC rule M4.W.3 stands open in ``signoff/pending`` with a reason
+that starts with ``tool:``: its markers lie on the supply pins of the SRAM
+macros inside the engines, which the engine's own run takes as black boxes.
+``make drc-markers`` stands in for it and holds every marker to an M4 pin
+shape of those macros. The README gives the state of each revision's sign-off.

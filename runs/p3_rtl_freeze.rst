@@ -1,6 +1,6 @@
-===================================================
+=======================================================
 P3: the last RTL change, RTL freeze and the top's fixes
-===================================================
+=======================================================
 
 The top's first whole sign-off run (P2) failed structure, equiv, rtl,
 crossings, ir and drc. This pass made the one RTL change that it asked for,
