@@ -36,6 +36,16 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$$level.bench || exit 1; \
 	done
 
+# each revision's bench on its patched copy of the sources
+bench-revisions:
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory eco-$$revision || exit 1; \
+	  $(SIGNOFF) run signoff/lzms_engine-$$revision.toml --only lock,design,bench \
+	    --out $(BUILD_DIR)/signoff/lzms_engine-$$revision.bench || exit 1; \
+	done
+
+.PHONY: bench-revisions
+
 # line and branch coverage of all bench runs together; in CI from RTL freeze on
 coverage:
 	for level in $(LEVELS); do \
@@ -53,7 +63,7 @@ early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 
 # the continuous-integration run: see the README
-ci: model-test bench coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
+ci: model-test bench bench-revisions eco-patch-fault coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
 
 test: ci
 
