@@ -188,6 +188,8 @@ flat-timing-fault:
 
 TARGET_LEFS := $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(ENGINE_MACROS) $(TOP_MACROS)) $(ENGINE_LEF)
 SIGNOFF_REPORTS := $(BUILD_DIR)/signoff
+ENGINE_SIGNOFF_REPORT := $(SIGNOFF_REPORTS)/lzms_engine/report.json
+TOP_SIGNOFF_REPORT := $(SIGNOFF_REPORTS)/lzms_top/report.json
 
 # $(1) engine DEF, $(2) top DEF, $(3) engine sign-off report, $(4) top sign-off report
 check_targets = $(PYTHON) $(PROJECT_ROOT)/scripts/check_targets.py --stage $(CHECK_STAGE) \
@@ -197,7 +199,7 @@ check_targets = $(PYTHON) $(PROJECT_ROOT)/scripts/check_targets.py --stage $(CHE
 
 check-targets:
 	@mkdir -p $(CHECK_DIR)
-	@$(call check_targets,$(CHECK_ENGINE_DEF),$(CHECK_TOP_DEF),$(SIGNOFF_REPORTS)/lzms_engine/report.json,$(SIGNOFF_REPORTS)/lzms_top/report.json) \
+	@$(call check_targets,$(CHECK_ENGINE_DEF),$(CHECK_TOP_DEF),$(ENGINE_SIGNOFF_REPORT),$(TOP_SIGNOFF_REPORT)) \
 	  > $(CHECK_DIR)/check_targets.txt; status=$$?; cat $(CHECK_DIR)/check_targets.txt; exit $$status
 
 # one bad input for each target, each of which must fail its own item
@@ -233,7 +235,7 @@ check-targets-fault:
 # With no marker of the rule at all, it passes only if the top's report has a
 # drc section whose deck ran and does not fail the rule.
 DRC_RULE := M4.W.3
-DRC_REPORT := $(SIGNOFF_REPORTS)/lzms_top/report.json
+DRC_REPORT := $(TOP_SIGNOFF_REPORT)
 
 # $(1) markers, $(2) sign-off report
 drc_markers = $(PYTHON) $(PROJECT_ROOT)/scripts/drc_markers.py --violations $(1) --report $(2) \
@@ -243,7 +245,7 @@ drc_markers = $(PYTHON) $(PROJECT_ROOT)/scripts/drc_markers.py --violations $(1)
 
 drc-markers:
 	@mkdir -p $(CHECK_DIR)
-	@$(call drc_markers,$(SIGNOFF_REPORTS)/lzms_top/drc/violations.txt,$(DRC_REPORT)) > $(CHECK_DIR)/drc_markers.txt; \
+	@$(call drc_markers,$(dir $(DRC_REPORT))drc/violations.txt,$(DRC_REPORT)) > $(CHECK_DIR)/drc_markers.txt; \
 	  status=$$?; cat $(CHECK_DIR)/drc_markers.txt; exit $$status
 
 # Bad inputs, each of which must fail for its own reason: a marker in the top's
@@ -274,3 +276,126 @@ drc-markers-fault:
 	$(call drc_markers_fault,no_section,$(DRC_FIXTURES)/no_markers.txt,$(DRC_FIXTURES)/no_drc_section.json,no drc section)
 
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault drc-markers-fault
+
+# ---------------------------------------------------------------------------
+# revisions after netlist freeze
+
+# A revision's checks run in a sub-make that takes the revision's routed engine
+# (netlist, DEF, SPEF, views) in place of the base's, and its RTL at both
+# levels. The top's netlist, layout and parasitics stay the base's. Results go
+# to $(BUILD_DIR)/eco/REV/checks. The sub-make reads this file alone, without
+# the ECO rules, so that no layout stage of the revision can be started from it.
+CHECK_REVISIONS := margin blockrep
+REVISION_CHECKS := eco-chains scan-shift xcheck flat-timing check-targets drc-markers frozen-macros \
+  eco-chains-fault frozen-macros-fault
+BASE_ENGINE := $(BUILD_DIR)/lzms_engine
+
+# $(1) revision
+revision_make = $(MAKE) --no-print-directory -f $(CHECKS_MK_DIR)/checks.mk SHELL=$(SHELL) REVISION=$(1) CHECK_STAGE=routed \
+  ENGINE=$(BUILD_DIR)/eco/$(1)/lzms_engine CHECKS=$(BUILD_DIR)/eco/$(1)/checks \
+  ENGINE_JSON=$(BUILD_DIR)/eco/$(1)/designs/lzms_engine.json TOP_JSON=$(BUILD_DIR)/eco/$(1)/design.json \
+  CHECK_CHAINS=$(BUILD_DIR)/eco/$(1)/checks/routed/scan_chains.rpt \
+  ENGINE_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/lzms_engine-$(1)/report.json \
+  TOP_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/lzms_top-$(1)/report.json
+
+# one check on a revision, as CHECK-REV (scan-shift-blockrep)
+revision_of = $(lastword $(subst -, ,$(1)))
+REVISION_TARGETS := $(foreach check,$(REVISION_CHECKS),$(addprefix $(check)-,$(CHECK_REVISIONS)))
+
+$(REVISION_TARGETS):
+	$(call revision_make,$(call revision_of,$@)) $(patsubst %-$(call revision_of,$@),%,$@)
+
+# every check on a revision, each with its own log, and a line for each
+REVISION_VERDICTS := '^(FAIL |(eco_chains|scan_shift|xcheck|flat_timing|check_targets|drc_markers|frozen_macros): )'
+
+$(addprefix checks-revision-,$(CHECK_REVISIONS)): checks-revision-%:
+	@mkdir -p $(BUILD_DIR)/eco/$*/checks/logs
+	@status=0; for check in $(REVISION_CHECKS); do \
+	  log=$(BUILD_DIR)/eco/$*/checks/logs/$$check.log; \
+	  $(call revision_make,$*) $$check > $$log 2>&1; code=$$?; \
+	  case $$check:$$code in \
+	    *-fault:0) verdict="failed on every bad input, as it must" ;; \
+	    *) verdict=$$(grep -h -E $(REVISION_VERDICTS) $$log | tr '\n' ' ') ;; \
+	  esac; \
+	  printf '%-20s exit %-3s %s\n' $$check $$code "$${verdict:-see $$log}"; [ $$code = 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: $(REVISION_TARGETS) $(addprefix checks-revision-,$(CHECK_REVISIONS)) eco-chains-fault
+
+# The top chains pass through the engines' chains, so a revision's top report
+# is the base top's with each engine chain's new length, placed along the
+# chains as the top's netlist connects them.
+ECO_CHAINS_FIXTURES := $(PROJECT_ROOT)/tests/eco/chains
+
+# $(1) top report, $(2) base engine report, $(3) revision engine report, $(4) top netlist, $(5) engine netlist, $(6) output
+eco_chains = $(PYTHON) $(PROJECT_ROOT)/scripts/eco_chains.py --top-chains $(1) --base-block-chains $(2) \
+  --block-chains $(3) --netlist $(4) --block-netlist $(5) --block-master lzms_engine --out $(6)
+
+# $(1) top report, $(2) revision engine report, $(3) output, all of the fixture
+fixture_chains = $(call eco_chains,$(ECO_CHAINS_FIXTURES)/$(1),$(ECO_CHAINS_FIXTURES)/engine_base.rpt,$(ECO_CHAINS_FIXTURES)/$(2),$(ECO_CHAINS_FIXTURES)/top.v,$(ECO_CHAINS_FIXTURES)/block.v,$(FAULT_DIR)/eco_chains/$(3))
+
+# $(1) case, $(2) top report, $(3) revision engine report, $(4) the reason that it must fail on
+define eco_chains_fault
+	@if $(call fixture_chains,$(2),$(3),$(1).rpt) > $(FAULT_DIR)/eco_chains/$(1).txt; then \
+	  cat $(FAULT_DIR)/eco_chains/$(1).txt; echo "eco_chains passed $(1)"; exit 1; fi
+	@cat $(FAULT_DIR)/eco_chains/$(1).txt
+	@grep -qF '$(4)' $(FAULT_DIR)/eco_chains/$(1).txt || { echo "eco_chains failed $(1), but not on: $(4)"; exit 1; }
+	@test ! -e $(FAULT_DIR)/eco_chains/$(1).rpt || { echo "eco_chains left a report after failing $(1)"; exit 1; }
+endef
+
+# the fixture against its expected report, then a top chain one flop longer
+# than its netlist and an unparsed engine report
+eco-chains-fault:
+	@mkdir -p $(FAULT_DIR)/eco_chains
+	$(call fixture_chains,top.rpt,engine_revision.rpt,good.rpt)
+	diff $(ECO_CHAINS_FIXTURES)/revision_expected.rpt $(FAULT_DIR)/eco_chains/good.rpt
+	$(call eco_chains_fault,miscounted,top_miscounted.rpt,engine_revision.rpt,top chain 0: the report gives 7 flops)
+	$(call eco_chains_fault,unparsed,top.rpt,engine_unparsed.rpt,unparsed line: 1 six)
+
+ifdef REVISION
+
+ifneq ($(CHECK_STAGE),routed)
+$(error revision $(REVISION) has a routed stage only)
+endif
+
+.PHONY: eco-chains revision-sources frozen-macros frozen-macros-fault
+
+eco-chains:
+	@mkdir -p $(dir $(CHECK_CHAINS))
+	$(call eco_chains,$(TOP)/reports/scan_chains.rpt,$(BASE_ENGINE)/reports/scan_chains.rpt,$(ENGINE)/reports/scan_chains.rpt,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(CHECK_CHAINS))
+
+scan-shift: eco-chains
+
+# Without its design file the RTL would be taken from rtl/, the base's.
+revision-sources:
+	@for design in $(ENGINE_JSON) $(TOP_JSON); do \
+	  test -f $$design || { echo "xcheck: FAIL no $$design (make eco-$(REVISION) writes it)"; exit 1; }; done
+
+xcheck: revision-sources
+
+# the engine's macros where the base's routed engine has them
+FROZEN_BASE_DEF := $(BASE_ENGINE)/results/6_final.def
+FROZEN_FAULT_MACRO := u_window.u_copy0_bank0.u_macro
+
+# $(1) revision DEF
+frozen_macros = $(PYTHON) $(PROJECT_ROOT)/scripts/frozen_macros.py --base $(FROZEN_BASE_DEF) --revision $(1) \
+  --masters $(ENGINE_MACROS)
+
+frozen-macros:
+	@mkdir -p $(CHECK_DIR)
+	@$(call frozen_macros,$(CHECK_ENGINE_DEF)) > $(CHECK_DIR)/frozen_macros.txt; \
+	  status=$$?; cat $(CHECK_DIR)/frozen_macros.txt; exit $$status
+
+# one window macro moved 1 um east in a copy of the revision's DEF
+frozen-macros-fault:
+	@mkdir -p $(FAULT_DIR)/frozen_macros
+	$(PYTHON) $(PROJECT_ROOT)/tests/eco/move_macro.py $(CHECK_ENGINE_DEF) $(FAULT_DIR)/frozen_macros/moved.def \
+	  --instance $(FROZEN_FAULT_MACRO) --dx 1000
+	@if $(call frozen_macros,$(FAULT_DIR)/frozen_macros/moved.def) > $(FAULT_DIR)/frozen_macros/moved.txt; then \
+	  cat $(FAULT_DIR)/frozen_macros/moved.txt; echo "frozen_macros passed a moved macro"; exit 1; fi
+	@cat $(FAULT_DIR)/frozen_macros/moved.txt
+	@grep -q '^  $(FROZEN_FAULT_MACRO): ' $(FAULT_DIR)/frozen_macros/moved.txt \
+	  || { echo "frozen_macros failed, but not on $(FROZEN_FAULT_MACRO)"; exit 1; }
+	@rm -f $(FAULT_DIR)/frozen_macros/moved.def
+
+endif

@@ -1,0 +1,3 @@
+chain flops first last domain
+0 3 x0 y0 clk
+1 six x1 y1 clk
