@@ -125,11 +125,23 @@ signoff-engine-$(1): eco-handoff-$(1)
 	$(MAKE) --no-print-directory eco-engine-equivalence-$(1)
 	$$(call signoff_level,lzms_engine-$(1))
 
-signoff-top-$(1): signoff-engine-$(1)
+signoff-top-$(1): signoff-engine-$(1) | $$(SIGNOFF_TOP_BEFORE_$(1))
 	$$(call signoff_level,lzms_top-$(1))
+	$(MAKE) --no-print-directory -k CHECK_STAGE=routed checks-revision-$(1) \
+	  > $(SIGNOFF_VERDICTS)/own-$(1).log 2>&1; echo "$$$$?" > $(SIGNOFF_VERDICTS)/own-$(1).status
+	tail -12 $(SIGNOFF_VERDICTS)/own-$(1).log
 
 .PHONY: signoff-engine-$(1) signoff-top-$(1)
 endef
+
+# In a whole sign-off the tops' runs go one at a time: three side by side ran
+# the machine out of memory in their DRC.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+SIGNOFF_TOP_BEFORE_margin := signoff-top
+endif
+ifneq ($(filter signoff signoff-revisions,$(MAKECMDGOALS)),)
+SIGNOFF_TOP_BEFORE_blockrep := signoff-top-margin
+endif
 
 $(foreach revision,$(REVISIONS),$(eval $(call signoff_revision,$(revision))))
 
@@ -137,11 +149,11 @@ signoff-revisions: $(addprefix signoff-top-,$(REVISIONS))
 
 .PHONY: signoff-revisions
 
-signoff: signoff-own signoff-targets
-	@status=0; for part in lzms_engine lzms_top own targets; do \
+signoff: signoff-own signoff-targets signoff-revisions
+	@status=0; for part in lzms_engine lzms_top own targets $(foreach revision,$(REVISIONS),lzms_engine-$(revision) lzms_top-$(revision) own-$(revision)); do \
 	  code=$$(cat $(SIGNOFF_VERDICTS)/$$part.status); echo "$$part: exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; done; \
-	grep -h '^SIGNOFF' $(SIGNOFF_VERDICTS)/lzms_engine.log $(SIGNOFF_VERDICTS)/lzms_top.log; exit $$status
+	grep -h '^SIGNOFF' $(SIGNOFF_VERDICTS)/lzms_*.log; exit $$status
 
 .PHONY: signoff signoff-engine signoff-top signoff-own signoff-targets
 
