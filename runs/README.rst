@@ -15,27 +15,39 @@ P1       7b334bc    lzms_engine  detailed      0 (+1.3)   0        not run  not 
 P1       7b334bc    lzms_top     detailed      0 (+0.8)   0        not run  not run   --       2,416
                                  placement
 P2       7aa6ae1    lzms_engine  sign-off      0 (+116.4) 0        +12.8    2 gcells, 0        4,118
-                                 (routed)                          cleared
+                                 (routed)                                   cleared
 P2       00f7afa    lzms_top     routed        0 (+178.2) 0        +11.4    1 gcell,  0        3,036
-                                                                   cleared
+                                                                            cleared
 P3       f7c7a59    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0        4,040
-                                                                   cleared
+                                                                            cleared
 P3       f7c7a59    lzms_top     sign-off, in  0 (+146.0) 0        +16.6    3 gcells, --       --
-                                 parts                             cleared
+                                 parts                                      cleared
 P4       b3c1a4c    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0        4,040
-                                 (make)                            cleared
+                                 (make)                                     cleared
 P4       b3c1a4c    lzms_top     sign-off      0 (+158.0) 0        +16.3    0         16,942   2,895
                                  (make)                                     M4.W.3
 P5       d36c0bd    lzms_engine  sign-off      0 (+82.0)  0        +10.3    2 gcells, 0        4,040
-                                 (make)                            cleared
+                                 (make)                                     cleared
 P5       d36c0bd    lzms_top     sign-off      0 (+130.5) 0        +16.4    0         16,942   2,928
                                  (make)                                     M4.W.3
+P6       fc5d2d3    lzms_engine  routed        0 (+158.0) 0        +11.3    0         0        4,095
+                                 (workspace)
+P6       76d5bed    lzms_top     global route  0 (+93.3)  0        not run  4 tracks, --       --
+                                 (T1 to T3)                                 4, then 0
+P7       449b1da    lzms_engine  sign-off      0 (+158.0) 0        +11.3    0         0        4,095
+                                 (make)
+P7       449b1da    lzms_top     sign-off      0 (+114.9) 0        +10.9    0         16,853   2,887
+                                 (make)                                     M4.W.3
+P8       88300fa    engine,      ECO, routed   0 (+66.4)  0        +11.5    --        0        --
+                    ``margin``
+P8       88300fa    engine,      ECO, routed   0 (+146.0) 0        +11.5    --        0        --
+                    ``blockrep``
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
 12,000 for the top's own logic (the specification's limits are ceilings of
 twice those, DR13). P1 counts from its record, P2 and P3 from the engine's
-sign-off runs, P4 and P5 from both levels' sign-off runs; ``--`` is a count
+sign-off runs, P4, P5 and P7 from both levels' sign-off runs; ``--`` is a count
 that no run recorded.
 
 ======== ============ ============
@@ -46,6 +58,7 @@ P2       20,076       --
 P3       20,064       --
 P4       20,064       11,762
 P5       20,064       11,762
+P7       20,064       11,753
 ======== ============ ============
 
 Records:
@@ -62,3 +75,10 @@ Records:
   engine's clock pin; the recorded figures of ``runs/signoff.csv``. The top's
   DRC column counts the M4.W.3 markers that ``signoff/pending`` lists with a
   ``tool:`` reason.
+* ``p6_outline_46.rst``: the outlines at 46% utilization, judged at placement
+  and global route, and the top's three tries at a channel's mouth.
+* ``p7_make_signoff.rst``: ``make signoff`` on the 46% outlines; the recorded
+  figures of ``runs/signoff.csv``, and the restart loop's legs against P5.
+* ``p8_ecos.rst``: the ECOs of ``margin`` and ``blockrep`` on P7's routed
+  engine, how their changed logic was found, and what of their sign-off ran.
+
