@@ -187,6 +187,13 @@ reset of ``end_known``                 engine stuck at 0 Every entry of the bloc
                                                          value for it.
 ====================================== ====== ========== ======================================
 
+The revisions' engine runs of P8 (not recorded) drew the same mutants.
+``blockrep`` left the same five survivors as the base. ``margin`` left a sixth
+in control logic, 17 of 20 caught: bit 3 of ``pointer + 1`` inverted in the
+hash unit (``u_hash.pointer``), which the base's cases catch on the base. It
+stands as a miss of the ``margin`` cases without a better test yet; whether
+it can show at the ports under the margins has not been worked out.
+
 Revisions after netlist freeze
 ==============================
 
