@@ -81,4 +81,5 @@ Records:
   figures of ``runs/signoff.csv``, and the restart loop's legs against P5.
 * ``p8_ecos.rst``: the ECOs of ``margin`` and ``blockrep`` on P7's routed
   engine, how their changed logic was found, and what of their sign-off ran.
-
+* ``handover.rst``: the congestion and restart-loop findings of all runs,
+  gathered for the hand-over.
