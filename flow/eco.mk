@@ -176,7 +176,13 @@ $$(ECO_TOP_$(1))/views/lzms_top_%.lib: $(TOP)/results/6_final_%.spef $$(ECO_$(1)
 
 $$(ECO_TOP_$(1))/views/lzms_top.lef: $$(ECO_TOP_$(1))/views/lzms_top_SS.lib
 
-eco-top-outputs-$(1): $$(ECO_TOP_$(1))/results/6_final.gds \
+# the revision's own copy of the top's layout and netlist, which [frozen]
+# holds to the base's
+$$(ECO_TOP_$(1))/results/6_final.def $$(ECO_TOP_$(1))/results/6_final.v: $$(ECO_TOP_$(1))/results/6_final.%: $(TOP)/results/6_final.%
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+eco-top-outputs-$(1): $$(ECO_TOP_$(1))/results/6_final.gds $$(ECO_TOP_$(1))/results/6_final.def $$(ECO_TOP_$(1))/results/6_final.v \
   $$(foreach corner,$(ENGINE_VIEW_CORNERS),$$(ECO_TOP_$(1))/views/lzms_top_$$(corner).lib) $$(ECO_TOP_$(1))/views/lzms_top.lef
 
 # hand-off views of the revision at both levels, on the base's routed top

@@ -286,8 +286,8 @@ checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fau
 # to $(BUILD_DIR)/eco/REV/checks. The sub-make reads this file alone, without
 # the ECO rules, so that no layout stage of the revision can be started from it.
 CHECK_REVISIONS := margin blockrep
-REVISION_CHECKS := eco-chains scan-shift xcheck flat-timing check-targets drc-markers frozen-macros \
-  eco-chains-fault frozen-macros-fault
+REVISION_CHECKS := eco-chains scan-shift xcheck flat-timing check-targets drc-markers frozen-macros frozen-top \
+  eco-chains-fault frozen-macros-fault frozen-top-fault
 BASE_ENGINE := $(BUILD_DIR)/lzms_engine
 
 # $(1) revision
@@ -306,7 +306,7 @@ $(REVISION_TARGETS):
 	$(call revision_make,$(call revision_of,$@)) $(patsubst %-$(call revision_of,$@),%,$@)
 
 # every check on a revision, each with its own log, and a line for each
-REVISION_VERDICTS := '^(FAIL |(eco_chains|scan_shift|xcheck|flat_timing|check_targets|drc_markers|frozen_macros): )'
+REVISION_VERDICTS := '^(FAIL |(eco_chains|scan_shift|xcheck|flat_timing|check_targets|drc_markers|frozen_macros|frozen_top): )'
 
 $(addprefix checks-revision-,$(CHECK_REVISIONS)): checks-revision-%:
 	@mkdir -p $(BUILD_DIR)/eco/$*/checks/logs
@@ -358,7 +358,7 @@ ifneq ($(CHECK_STAGE),routed)
 $(error revision $(REVISION) has a routed stage only)
 endif
 
-.PHONY: eco-chains revision-sources frozen-macros frozen-macros-fault
+.PHONY: eco-chains revision-sources frozen-macros frozen-macros-fault frozen-top frozen-top-fault
 
 eco-chains:
 	@mkdir -p $(dir $(CHECK_CHAINS))
@@ -397,5 +397,36 @@ frozen-macros-fault:
 	@grep -q '^  $(FROZEN_FAULT_MACRO): ' $(FAULT_DIR)/frozen_macros/moved.txt \
 	  || { echo "frozen_macros failed, but not on $(FROZEN_FAULT_MACRO)"; exit 1; }
 	@rm -f $(FAULT_DIR)/frozen_macros/moved.def
+
+endif
+
+ifdef REVISION
+
+# The revision keeps the base's routed top, and the sign-off command refuses a
+# [frozen] start that equals the final layout (signoff/pending, tool: row).
+# This check stands in: the revision's copies of the top's DEF and netlist are
+# byte for byte the base's.
+FROZEN_TOP_FILES := 6_final.def 6_final.v
+REVISION_TOP := $(BUILD_DIR)/eco/$(REVISION)/lzms_top
+
+# $(1) the revision's results folder
+frozen_top = status=0; for file in $(FROZEN_TOP_FILES); do \
+  if cmp -s $(TOP)/results/$$file $(1)/$$file; then echo "  $$file: the base's"; \
+  else echo "  $$file: differs from the base's, or is missing"; status=1; fi; done; \
+  if [ $$status = 0 ]; then echo "frozen_top: PASS"; else echo "frozen_top: FAIL"; fi; exit $$status
+
+frozen-top:
+	@$(call frozen_top,$(REVISION_TOP)/results)
+
+# a copy of the revision's top DEF with one component moved must fail it
+frozen-top-fault:
+	@mkdir -p $(FAULT_DIR)/frozen_top
+	cp $(REVISION_TOP)/results/6_final.v $(FAULT_DIR)/frozen_top/6_final.v
+	$(PYTHON) $(PROJECT_ROOT)/tests/eco/move_macro.py $(REVISION_TOP)/results/6_final.def \
+	  $(FAULT_DIR)/frozen_top/6_final.def --instance u_engine0 --dx 1000
+	@if ( $(call frozen_top,$(FAULT_DIR)/frozen_top) ) > $(FAULT_DIR)/frozen_top/moved.txt; then \
+	  cat $(FAULT_DIR)/frozen_top/moved.txt; echo "frozen_top passed a moved engine"; exit 1; fi
+	@cat $(FAULT_DIR)/frozen_top/moved.txt
+	@grep -q '6_final.def: differs' $(FAULT_DIR)/frozen_top/moved.txt || { echo "frozen_top failed, but not on the DEF"; exit 1; }
 
 endif

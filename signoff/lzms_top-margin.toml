@@ -5,11 +5,11 @@ name = "lzms_top-margin"
 design = "build/eco/margin/design.json"
 patience = 4
 
-# the base's netlist and layout; the GDS is the base's layout streamed with the
-# revision's engine
+# the base's netlist and layout, copied as the revision's, and the base's
+# layout streamed with the revision's engine
 [files]
 synth = "build/lzms_top/synth/synth.v"
-def = "build/lzms_top/results/6_final.def"
+def = "build/eco/margin/lzms_top/results/6_final.def"
 gds = "build/eco/margin/lzms_top/results/6_final.gds"
 
 [frozen]
