@@ -415,13 +415,14 @@ taps and macros take 16,560 um2, so 46% asks for a core of 36,000 um2. With
 margins of 1.08 um and the die at 1:1.4, a die 162.216 um wide gives a core of
 160.056 x 224.91 um (2,964 sites by 833 rows, 35,998 um2) and 46.0%. The routed
 engine is held to 46% within 0.5 points, which leaves room for about 180 um2 of
-cells either way, more than the tree and repair moved between the runs so far.
+cells either way. The routed area of run P7 on this outline (16,612 um2, 46.15%)
+lay 52 um2 above that of run P5.
 
 =============== ======================= ============
 level           die (um)                die area
 =============== ======================= ============
-``lzms_engine`` 162.216 x 227.102       36,839 um2
-``lzms_top``    690.984 x 345.492       238,728 um2
+``lzms_engine`` 162.216 x 227.102       36,840 um2
+``lzms_top``    690.984 x 345.492       238,729 um2
 =============== ======================= ============
 
 The eight window macros sit in two rows, north and south. A row holds two
@@ -446,11 +447,11 @@ The parts of the outline follow from the macros and the wiring:
   run P5. A channel of 22 um holds 611 M3 and 458 M5 tracks, and with the M5
   straps taken out and a quarter of each layer kept back for the detailed
   router, about 780 remain, so the mouth is 80% full. At 18 um it would be
-  full.
+  98% full.
 * A pair is then 2 x 16.72 + 22 = 55.44 um wide, and two pairs take 110.88 um.
   The west column is what is left, 160.056 - 110.88 = 49.2 um. It holds the
   register files' column (8.36 um and its keep-out) and 1,019 um2 of cells
-  (run P5), 19% of its free area, and its height carries the 120 um pin span.
+  (run P5), 10% of its free area, and its height carries the 120 um pin span.
 
 Top
 ---
@@ -458,7 +459,7 @@ Top
 The top is a rectangle of width to height 2:1. Its width is the four engines
 (4 x 162.216 um), four channels of 10 um (the west one 9.96 um, since the core
 is a whole number of sites) and margins of 1.08 um, so the die is 690.984 x
-345.492 um (238,728 um2), and the strip below the engines is about 116 um tall.
+345.492 um (238,729 um2), and the strip below the engines is about 116 um tall.
 The four engines stand in a row along the north edge, in the same orientation,
 with channels of at most 10 um between them and west of ``u_engine0``. The
 top's own logic fills a strip along the south edge. Each staging buffer sits
