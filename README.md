@@ -125,8 +125,8 @@ an unconnected supply (shown on bad inputs), the floorplan check (and the
 check on a bad input), equivalence of the synthesized netlists with the RTL at
 both levels, and `signoff run --early` on the placed engine and on the top's
 netlist. Since the top is built against the engine's views, CI also routes the
-engine. A clean clone of commit `8c5647a` took 14 minutes on this machine
-(`.ci/run` with an empty HOME), before the revisions' bench joined it.
+engine. A clean clone of commit `28728d8` took 16 minutes on this machine
+(`.ci/run` with an empty HOME).
 
 `make` (`make handoff`) builds the hand-off views of both levels of the base
 and of each revision (doc/integration.rst lists them). The whole sign-off is
