@@ -85,14 +85,46 @@ flops joined these leaves and chains:
 * ``u_input.g_entry[i].line[138]``: the gated leaf of entry ``i``, chain 2
   after a flop of the same entry 1.4 to 4.6 um away
 
-Not run yet
-===========
+Sign-off in the workspace
+=========================
 
-The sign-off command on either revision ran only in part before it was
-stopped, because the machine ran out of memory with the base's top run of P7
-beside it (that run was killed and repeated). The checks that had passed by
-then: ``lock``, ``size``, ``design``, ``structure``, ``bench``, ``coverage``,
-``equiv`` and ``rtl`` on both engines, ``placement`` on ``margin``'s, and
-``frozen`` on ``blockrep``'s (5 of 5 items, its five new registers excepted
-in the clock tree). The revisions' own checks, their
-top-level runs and ``make signoff`` with the revisions are still to come.
+The sign-off runs below were made in the workspace, without the record flag,
+after the base's P7 had ended (a first try beside P7's top run was stopped
+when the machine ran out of memory, and is not counted). Both engines::
+
+  SIGNOFF FAIL lzms_engine-margin (not signed off): 29 passed; failed: record
+  SIGNOFF FAIL lzms_engine-blockrep (not signed off): 29 passed; failed: record
+
+``record`` fails only because ``runs/signoff.csv`` has no row of either
+revision yet. ``margin``'s engine: setup +89.0 ps at SS, hold +11.3 ps at FF,
+IR 0.415% / 0.471%, goals met (40 cells added, 0 moved, 86 nets rerouted by
+the command's count), mutants 27 of 30 and 17 of 20 in control logic (one
+more survivor than the base, listed in the verification plan).
+``blockrep``'s: setup +158.0 ps, hold +11.3 ps, goals met (14 added, 0
+moved, 42 nets rerouted), ``frozen`` 5 of 5 with its five new registers
+excepted in the clock tree.
+
+The top of ``margin``, the base's layout with ``margin``'s engine views::
+
+  SIGNOFF FAIL lzms_top-margin (not signed off): 27 passed; failed: frozen, drc, levels, record
+        error run: frozen.start is the final layout itself
+        fail rule/M4.W.3: 16853 of 'M4 vertical width may not be an even integer multiple ...
+        fail lzms_engine: build/signoff/lzms_engine-margin/report.json says FAIL
+
+``frozen`` stops on a top whose layout is its start, as a revision's top is
+by design, and ``drc`` reports the base's 16,853 M4.W.3 markers, which the
+base's pending row does not cover under another configuration's name. Both
+now stand in ``signoff/pending`` as ``tool:`` rows (added after this run),
+with ``make frozen-top-margin`` and ``make drc-markers-margin`` standing in;
+both pass. ``levels`` follows from the engine's unrecorded run. Setup +114.9
+ps and hold +10.9 ps, IR 0.748% / 0.738%, as the base's.
+
+The own checks on ``margin`` (``make checks-revision-margin``, with the two
+report-reading checks run again after the top's run) all passed: the chains
+derived for the revision (25,150 flops), the scan shift through 8 chains,
+the four-state check at both levels, flat timing over 4 sessions, check-targets
+(IR sums 1.163% and 1.209%), drc-markers (16,853 of 16,853 on pins), frozen
+macros and the frozen top, and every fault run failed as it must.
+
+Not run yet: the top of ``blockrep`` and its own checks, and the recorded
+``make signoff`` from a clean checkout with both revisions.

@@ -74,8 +74,8 @@ and testbench changes are patches in `eco/margin` and `eco/blockrep`, which
 `make eco-REV` applies to a copy of the sources, and its layout is an ECO
 script (`eco/REV/eco.tcl`, `flow/eco.tcl`) on the base's routed engine. The
 top's netlist and layout stay the base's. Figures from the workspace build of
-commit `88300fa` (P8) and its engine sign-off runs, which were not recorded;
-the top-level runs of the revisions have not finished.
+commit `88300fa` (P8) and its sign-off runs, which were not recorded; the
+top of `blockrep` has not been signed off yet.
 
 | target | limit | `margin` | `blockrep` | run, commit |
 |---|---|---|---|---|
@@ -87,6 +87,9 @@ the top-level runs of the revisions have not finished.
 | equivalence of the ECO with the patched RTL | proved | EQUIVALENT | EQUIVALENT | P8 (eqcheck), `88300fa` |
 | engine sign-off | SIGNOFF PASS | 29 checks passed, `record` failed (not recorded) | 29 checks passed, `record` failed (not recorded) | P8 engine sign-off, `88300fa` |
 | engine scan chains | every flop on a chain | 1344 1343 1344 1343 | 1344 1343 1349 1343 | P8, `88300fa` |
+| top setup / hold slack | at least 0 | +114.9 ps / +10.9 ps (FF) | not run | P8 top sign-off, `88300fa` |
+| top sign-off | SIGNOFF PASS, or OPEN on the rows that stand | 27 passed; failed `frozen` and `drc` (now `tool:` rows), `levels` and `record` (runs not recorded) | not run | P8 top sign-off, `88300fa` |
+| own checks | all pass | all pass | all but those that read the top's report | P8, `88300fa` |
 
 ## Layout of the repository
 
