@@ -190,9 +190,15 @@ reset of ``end_known``                 engine stuck at 0 Every entry of the bloc
 The revisions' engine runs of P8 (not recorded) drew the same mutants.
 ``blockrep`` left the same five survivors as the base. ``margin`` left a sixth
 in control logic, 17 of 20 caught: bit 3 of ``pointer + 1`` inverted in the
-hash unit (``u_hash.pointer``), which the base's cases catch on the base. It
-stands as a miss of the ``margin`` cases without a better test yet; whether
-it can show at the ports under the margins has not been worked out.
+hash unit (``u_hash.pointer``) on a tiny block, which the base's ``blocks``
+case catches. The mutant shows only when the hash front end finds the block
+queue empty after a tiny block. The base's case ends on such a block, but the
+``margin`` examples were queued right behind it. They now wait for idle
+engines. With the mutant made by hand in the ``margin`` copy, both ``blocks``
+runs fail on Rule R1 (position 20,044 not issued), and with the earlier cases
+all twelve runs passed. The sign-off mutant check of ``margin`` on the new
+cases (``--only lock,design,bench,mutants``) catches it in ``blocks``, and
+leaves the base's five survivors.
 
 Revisions after netlist freeze
 ==============================
@@ -207,7 +213,9 @@ Deferral margins
 ----------------
 
 In ``margin`` the ``blocks`` case ends with eight examples, two on each
-engine. Each example starts a frame and plants a few strings over filler that
+engine, sent once the engines are idle. The wait keeps the base's tail intact,
+whose last tiny block must leave the hash front end with nothing behind it.
+Each example starts a frame and plants a few strings over filler that
 matches nothing, so the best scores of ``p``, ``p + 1`` and ``p + 2`` are
 exactly the planned ones. While the case is written, the generator traces the
 model's selector and stops if a gain differs from the plan at the planned

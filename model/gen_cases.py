@@ -807,7 +807,9 @@ def check_margin_example(example, records, margins):
 
 def blocks_margins(case):
     # Two examples on each engine, after the base's traffic. Their records are
-    # found again by engine and order.
+    # found again by engine and order. They wait for the engines to go idle, so
+    # that the tail's tiny block still leaves the hash front end dry.
+    case.wait_idle()
     margins = case.top.engines[0].margins
     plans = [[] for _ in range(ENGINES)]
     placed = [[] for _ in range(ENGINES)]

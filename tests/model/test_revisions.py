@@ -236,7 +236,10 @@ def test_margin_blocks_case_ends_with_the_examples():
     case = gen_cases.build("blocks", revision="margin")
     assert case.stimulus[:len(base.stimulus) - 1] == base.stimulus[:-1]
     added = case.stimulus[len(base.stimulus) - 1:-1]
-    assert {gen_cases.field(word, 159, 156) for word in added} == {gen_cases.KIND_BEAT}
+
+    # a wait for idle engines, so that the base's tail runs the hash front end dry
+    assert gen_cases.field(added[0], 159, 156) == gen_cases.KIND_IDLE
+    assert {gen_cases.field(word, 159, 156) for word in added[1:]} == {gen_cases.KIND_BEAT}
 
     # each example's blocks on engine index % 4, in order, after the base's blocks
     for engine in range(4):
