@@ -4,6 +4,8 @@
 # $(BUILD_DIR)/eco/REV/lzms_engine, and the top's database is not touched.
 
 ENGINE_ECO_REVISIONS := margin blockrep
+# Python with the KLayout module, for the ECO's picture
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ENGINE_ECO_ROOT := $(BUILD_DIR)/eco
 
 # The frozen base's routed engine is read as it is found and never rebuilt
@@ -86,6 +88,15 @@ $$(ECO_$(1))/views/lzms_engine.split.lef: $$(ECO_$(1))/views/lzms_engine.lef $(F
 
 $$(ECO_$(1))/results/6_final.gds: $$(ECO_$(1))/results/6_final.odb $(FLOW_DIR)/stream_gds.py
 	$$(call stream_gds,$$(ECO_$(1))/results/6_final.def,lzms_engine,$(ENGINE_MACRO_LEFS),,$$@)
+
+# picture of the routed engine with the ECO's added cells marked in red
+$$(ECO_$(1))/reports/eco_cells.png: $$(ECO_$(1))/results/6_final.gds $(PROJECT_ROOT)/scripts/eco_picture.py
+	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/eco_picture.py --gds $$(ECO_$(1))/results/6_final.gds \
+	  --def $$(ECO_$(1))/results/6_final.def --changes $$(ECO_$(1))/reports/eco_changes.rpt --png $$@ --size 1000
+
+eco-picture-$(1): $$(ECO_$(1))/reports/eco_cells.png
+
+.PHONY: eco-picture-$(1)
 
 ECO_OUTPUTS_$(1) = $$(ECO_$(1))/results/6_final.gds $$(ECO_$(1))/netlist_check/logs/equivalence.log \
   $$(foreach corner,$(ENGINE_VIEW_CORNERS),$$(ECO_$(1))/results/6_final_$$(corner).spef $$(ECO_$(1))/views/lzms_engine_$$(corner).lib) \
