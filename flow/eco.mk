@@ -196,12 +196,36 @@ $$(ECO_TOP_$(1))/results/6_final.def $$(ECO_TOP_$(1))/results/6_final.v: $$(ECO_
 eco-top-outputs-$(1): $$(ECO_TOP_$(1))/results/6_final.gds $$(ECO_TOP_$(1))/results/6_final.def $$(ECO_TOP_$(1))/results/6_final.v \
   $$(foreach corner,$(ENGINE_VIEW_CORNERS),$$(ECO_TOP_$(1))/views/lzms_top_$$(corner).lib) $$(ECO_TOP_$(1))/views/lzms_top.lef
 
+# The top's netlist (the base's) against the revision's RTL, with the engine
+# a black box on both sides, as the base's top-equivalence does
+ECO_TOP_EQUIV_$(1) := $$(ECO_TOP_$(1))/equivalence
+
+ECO_TOP_FILES_$(1) = $$(call design_files,$(ENGINE_ECO_ROOT)/$(1)/design.json,)
+
+$$(ECO_TOP_EQUIV_$(1))/stamps/equivalence.sha: $(TOP_NETLIST) FORCE
+	@test -f $(ENGINE_ECO_ROOT)/$(1)/design.json || { echo "$(ENGINE_ECO_ROOT)/$(1)/design.json is missing: make eco-$(1) writes it"; exit 1; }
+	$$(call content_stamp,$$@,$(TOP_NETLIST) $$(ECO_TOP_FILES_$(1)) $(PROJECT_ROOT)/tools/tools.mk,$(TOP_CFG),,$(SS_LIB_FILES) $(TOP_MACRO_LIBS))
+
+$$(ECO_TOP_EQUIV_$(1))/logs/equivalence.log: $$(ECO_TOP_EQUIV_$(1))/stamps/equivalence.sha
+	$$(call run_reference,$$(ECO_TOP_EQUIV_$(1)),lzms_top,$$(ECO_TOP_FILES_$(1)),lzms_engine,$(TOP_MACRO_LIBS))
+	cp $(TOP_NETLIST) $$(ECO_TOP_EQUIV_$(1))/synth/synth.v
+	rm -rf $$(ECO_TOP_EQUIV_$(1))/synth/stages
+	cp -r $(TOP)/synth/stages $$(ECO_TOP_EQUIV_$(1))/synth/stages
+	$$(call run_equivalence,$$(ECO_TOP_EQUIV_$(1)),lzms_top,$(TOP_MACRO_LIBS),clk apb_pclk,rst_n=0 apb_presetn=0)
+
+eco-top-equivalence-outputs-$(1): $$(ECO_TOP_EQUIV_$(1))/logs/equivalence.log
+
+eco-top-equivalence-$(1):
+	$(MAKE) --no-print-directory eco-$(1)
+	$(MAKE) --no-print-directory eco-top-equivalence-outputs-$(1)
+
 # hand-off views of the revision at both levels, on the base's routed top
 eco-handoff-$(1): top-all
 	$(MAKE) --no-print-directory eco-engine-$(1)
 	$(MAKE) --no-print-directory eco-top-outputs-$(1)
+	$(MAKE) --no-print-directory eco-top-equivalence-outputs-$(1)
 
-.PHONY: eco-handoff-$(1) eco-top-outputs-$(1)
+.PHONY: eco-handoff-$(1) eco-top-outputs-$(1) eco-top-equivalence-$(1) eco-top-equivalence-outputs-$(1)
 endef
 
 $(foreach revision,$(ENGINE_ECO_REVISIONS),$(eval $(call top_eco,$(revision))))
