@@ -37,7 +37,7 @@ A fourth point, ``_08003_``, was taken first and taken back once the others
 were in. Of the 41 copied cells, 40 remained after the dead gates were swept.
 These are the two deferral compares (``s1 - s0 >= 4`` and ``s2 - s0 >= 7``
 in place of a greater-than). The first try, checked on the same patterns
-alone, was not equivalent in eqcheck; the finder now checks each patch again
+alone, was not equivalent in the equivalence check; the finder now checks each patch again
 on patterns whose inputs behind the points are drawn anew, which that first
 try fails.
 
@@ -62,8 +62,8 @@ engine chains                   1344 1343 1344    1344 1343 1349
                                 1343              1343
 restart loop, worst setup at SS 146.0 to 66.4 ps  146.0 to 146.0 ps
 worst hold at FF                11.5 ps           11.5 ps
-equivalence with the patched    EQUIVALENT        EQUIVALENT
-RTL (eqcheck)
+equivalence check with the      EQUIVALENT        EQUIVALENT
+patched RTL
 =============================== ================= =================
 
 The slack figures are the ECO session's own, with the layout extracted after
