@@ -99,8 +99,9 @@ two-stage synchronizer and spreads it through two more register stages
 deasserted synchronously to ``apb_pclk``.
 
 Each engine's registers are clocked 212 ps after its ``clk`` pin at SS (155 ps
-at TT, 123 ps at FF, the engine's own sign-off run of P7; the ECOs keep the
-engine's tree). The top's clock tree reaches each engine's ``clk`` pin early
+at TT, 123 ps at FF, the engine's own sign-off runs of P7 and of the release
+run P9; the ECOs keep the engine's tree, and both revisions' runs in P9 give
+the same figures). The top's clock tree reaches each engine's ``clk`` pin early
 by about that delay, with one buffer ahead of each pin, so both sides of every
 engine boundary see about the same clock. Flat timing reports the clock
 arrival at the registers on both sides of each boundary, with and without the
@@ -135,8 +136,20 @@ the source sends again.
 Open items
 ==========
 
-The top's DRC rule M4.W.3 stands open in ``signoff/pending`` with a reason
-that starts with ``tool:``: its markers lie on the supply pins of the SRAM
-macros inside the engines, which the engine's own run takes as black boxes.
-``make drc-markers`` stands in for it and holds every marker to an M4 pin
-shape of those macros. The README gives the state of each revision's sign-off.
+The tops of all three revisions end SIGNOFF OPEN in the release run P9, each
+only on rows of ``signoff/pending`` whose reason starts with ``tool:``, and
+are therefore not signed off; the engines of all three end SIGNOFF PASS.
+
+* DRC rule M4.W.3 at the top of the base and of each revision: its markers
+  lie on the supply pins of the SRAM macros inside the engines, which the
+  engine's own run takes as black boxes. ``make drc-markers`` (and
+  ``drc-markers-REV``) stands in for it and holds every marker to an M4 pin
+  shape of those macros.
+* ``frozen`` at the top of each revision: the revision's top is the base's
+  routed top unchanged, so its final layout is its frozen start, and the
+  sign-off command stops that check. ``make frozen-top-REV`` stands in and
+  holds the revision's top DEF and netlist to the base's, byte for byte.
+
+Figures that rest on the SRAM macros' typical-only timing views (every slack
+through a macro, power and IR drop) are estimates. The README's Release 1.0
+section gives the state of each level and revision.

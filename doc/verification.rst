@@ -200,6 +200,13 @@ all twelve runs passed. The sign-off mutant check of ``margin`` on the new
 cases (``--only lock,design,bench,mutants``) catches it in ``blocks``, and
 leaves the base's five survivors.
 
+In the release run P9 (``make signoff`` with the record flag on a clean
+checkout of commit ``5d55e36``), the engine runs of the base, ``margin`` and
+``blockrep`` each caught 27 of 30 mutants and 18 of 20 in control logic, with
+the same five survivors as listed above (3, 20 and 24 set aside by the
+command's rule and redrawn). The top's runs of all three caught 29 of 30 and
+19 of 20, with the same two survivors as listed above.
+
 Revisions after netlist freeze
 ==============================
 

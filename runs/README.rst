@@ -42,12 +42,24 @@ P8       88300fa    engine,      ECO, routed   0 (+66.4)  0        +11.5    --  
                     ``margin``
 P8       88300fa    engine,      ECO, routed   0 (+146.0) 0        +11.5    --        0        --
                     ``blockrep``
+P9       5d55e36    lzms_engine  sign-off      0 (+158.0) 0        +11.3    0         0        4,095
+                                 (release)
+P9       5d55e36    lzms_top     sign-off      0 (+114.9) 0        +10.9    0         16,853   2,887
+                                 (release)                                            M4.W.3
+P9       5d55e36    engine,      sign-off      0 (+89.0)  0        +11.3    --        0        4,098
+                    ``margin``   (release)
+P9       5d55e36    engine,      sign-off      0 (+158.0) 0        +11.3    --        0        4,097
+                    ``blockrep`` (release)
+P9       5d55e36    top,         sign-off      0 (+114.9) 0        +10.9    --        16,853   2,887
+                    ``margin``   (release)                                            M4.W.3
+P9       5d55e36    top,         sign-off      0 (+114.9) 0        +10.9    --        16,853   2,887
+                    ``blockrep`` (release)                                            M4.W.3
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
 12,000 for the top's own logic (the specification's limits are ceilings of
 twice those, DR13). P1 counts from its record, P2 and P3 from the engine's
-sign-off runs, P4, P5 and P7 from both levels' sign-off runs; ``--`` is a count
+sign-off runs, P4, P5, P7 and P9 from both levels' sign-off runs (the base); ``--`` is a count
 that no run recorded.
 
 ======== ============ ============
@@ -59,6 +71,7 @@ P3       20,064       --
 P4       20,064       11,762
 P5       20,064       11,762
 P7       20,064       11,753
+P9       20,064       11,753
 ======== ============ ============
 
 Records:
@@ -81,5 +94,10 @@ Records:
   figures of ``runs/signoff.csv``, and the restart loop's legs against P5.
 * ``p8_ecos.rst``: the ECOs of ``margin`` and ``blockrep`` on P7's routed
   engine, how their changed logic was found, and what of their sign-off ran.
+* ``p9_release.rst``: the release run, ``make signoff`` with the record flag
+  on a clean checkout, which built and signed off the base and both
+  revisions at both levels; the figures of the README's release section and
+  of ``runs/signoff.csv``, and the pictures of each ECO's added cells
+  (``lzms_engine_margin_eco.png``, ``lzms_engine_blockrep_eco.png``).
 * ``handover.rst``: the congestion and restart-loop findings of all runs,
   gathered for the hand-over.

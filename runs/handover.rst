@@ -38,6 +38,9 @@ P6      top on the 46% engine: 4 tracks over (M2 and M6) at        no cells in t
         the channel into the corridor above the staging buffer; a  wide); overflow 0, first pass 9,473
         wider gap only drew more cells into it                     tracks over against 18,670
 P7      both levels: no overflow, no router violations             recorded
+P9      the release run's build: both levels end global            recorded (``p9_release.rst``)
+        routing with no overflow, no router violations; the ECOs
+        add none
 ======= ========================================================== ========================================
 
 The pictures of P6 (``p6_top_mouth_before.png``, ``p6_top_mouth_after.png``)
@@ -68,6 +71,8 @@ P8      ``margin``'s compares of ``s0 + 4`` and ``s0 + 7`` take    no setup repa
         (``window_score[5]`` to ``commit[10]``); +89.0 ps at sign-
         off
 P8      ``blockrep`` leaves the loop as it is (+146.0 ps)          recorded
+P9      the release run repeats P8's loop figures: ``margin``      recorded (``p9_release.rst``)
+        +89.0 ps at sign-off, ``blockrep`` and the base +158.0 ps
 ======= ========================================================== ========================================
 
 A further change to the decision should be judged on this loop first: in

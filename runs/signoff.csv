@@ -14,6 +14,36 @@ lzms_engine,setup_slack_ns,0.157991
 lzms_engine,synth_cells,20064
 lzms_engine,timed_endpoints,25104
 lzms_engine,wire_length_um,277939
+lzms_engine-blockrep,bench_burst_mbps,1098
+lzms_engine-blockrep,bench_cycles,27676
+lzms_engine-blockrep,bench_incompressible_mbps,3201.8
+lzms_engine-blockrep,cell_area_um2,4097.26
+lzms_engine-blockrep,core_area_um2,35998.2
+lzms_engine-blockrep,die_area_um2,36839.6
+lzms_engine-blockrep,excepted_endpoints,0
+lzms_engine-blockrep,exceptions,2
+lzms_engine-blockrep,hold_slack_ns,0.01126
+lzms_engine-blockrep,period_ns,1.176
+lzms_engine-blockrep,power_mw,98.0255
+lzms_engine-blockrep,setup_slack_ns,0.157991
+lzms_engine-blockrep,synth_cells,20085
+lzms_engine-blockrep,timed_endpoints,25124
+lzms_engine-blockrep,wire_length_um,278117
+lzms_engine-margin,bench_burst_mbps,1098
+lzms_engine-margin,bench_cycles,27676
+lzms_engine-margin,bench_incompressible_mbps,3201.8
+lzms_engine-margin,cell_area_um2,4098.42
+lzms_engine-margin,core_area_um2,35998.2
+lzms_engine-margin,die_area_um2,36839.6
+lzms_engine-margin,excepted_endpoints,0
+lzms_engine-margin,exceptions,2
+lzms_engine-margin,hold_slack_ns,0.01126
+lzms_engine-margin,period_ns,1.176
+lzms_engine-margin,power_mw,98.0276
+lzms_engine-margin,setup_slack_ns,0.089038
+lzms_engine-margin,synth_cells,20454
+lzms_engine-margin,timed_endpoints,25104
+lzms_engine-margin,wire_length_um,278086
 lzms_top,bench_burst_mbps,1098
 lzms_top,bench_cycles,27676
 lzms_top,bench_incompressible_mbps,3201.8
@@ -30,3 +60,35 @@ lzms_top,setup_slack_ns,0.114862
 lzms_top,synth_cells,11753
 lzms_top,timed_endpoints,17117
 lzms_top,wire_length_um,367226
+lzms_top-blockrep,bench_burst_mbps,1098
+lzms_top-blockrep,bench_cycles,27676
+lzms_top-blockrep,bench_incompressible_mbps,3201.8
+lzms_top-blockrep,cell_area_um2,2887.36
+lzms_top-blockrep,core_area_um2,78670.6
+lzms_top-blockrep,die_area_um2,238729
+lzms_top-blockrep,excepted_endpoints,304
+lzms_top-blockrep,exceptions,10
+lzms_top-blockrep,hold_slack_ns,0.010851
+lzms_top-blockrep,max_delays_ns,1.176
+lzms_top-blockrep,period_ns,1.176
+lzms_top-blockrep,power_mw,428.265
+lzms_top-blockrep,setup_slack_ns,0.114862
+lzms_top-blockrep,synth_cells,11753
+lzms_top-blockrep,timed_endpoints,17125
+lzms_top-blockrep,wire_length_um,367226
+lzms_top-margin,bench_burst_mbps,1098
+lzms_top-margin,bench_cycles,27676
+lzms_top-margin,bench_incompressible_mbps,3201.8
+lzms_top-margin,cell_area_um2,2887.36
+lzms_top-margin,core_area_um2,78670.6
+lzms_top-margin,die_area_um2,238729
+lzms_top-margin,excepted_endpoints,304
+lzms_top-margin,exceptions,10
+lzms_top-margin,hold_slack_ns,0.010851
+lzms_top-margin,max_delays_ns,1.176
+lzms_top-margin,period_ns,1.176
+lzms_top-margin,power_mw,428.273
+lzms_top-margin,setup_slack_ns,0.114862
+lzms_top-margin,synth_cells,11753
+lzms_top-margin,timed_endpoints,17117
+lzms_top-margin,wire_length_um,367226
