@@ -163,3 +163,6 @@ engine-placement-checks-fault: $(ENGINE)/results/3_3_place_detail.odb tests/floo
 	grep "placement checks: both bad inputs failed" $(ENGINE)/logs/placement_checks_fault.log.out
 
 .PHONY: engine-placement-checks-fault
+
+# speed grades beside release 1.0
+include flow/grade.mk

@@ -5,9 +5,16 @@ if {$mode ni {func shift}} {
   error "lzms_engine.sdc: unknown mode $mode"
 }
 
-# core clock
+# core clock: release 1.0's 1,176 ps in func, unless a speed grade's
+# configuration sets LZMS_CLK_PERIOD_PS (g1000: 1,000 ps; specification,
+# Speed grade g1000)
+if {[info exists ::env(LZMS_CLK_PERIOD_PS)]} {
+  set func_period $::env(LZMS_CLK_PERIOD_PS)
+} else {
+  set func_period 1176
+}
 if {$mode eq "func"} {
-  set clk_period 1176
+  set clk_period $func_period
 } else {
   set clk_period 10000
 }

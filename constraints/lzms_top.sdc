@@ -5,9 +5,16 @@ if {$mode ni {func shift}} {
   error "lzms_top.sdc: unknown mode $mode"
 }
 
-# core clock
+# core clock: release 1.0's 1,176 ps in func, unless a speed grade's
+# configuration sets LZMS_CLK_PERIOD_PS (g1000: 1,000 ps; specification,
+# Speed grade g1000)
+if {[info exists ::env(LZMS_CLK_PERIOD_PS)]} {
+  set func_period $::env(LZMS_CLK_PERIOD_PS)
+} else {
+  set func_period 1176
+}
 if {$mode eq "func"} {
-  set clk_period 1176
+  set clk_period $func_period
 } else {
   set clk_period 10000
 }
@@ -109,7 +116,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_test_output
 # rst_n is asynchronous to clk and only enters its two-stage synchronizer, so
 # it has no input delay: its paths are bounded to one functional core period
 # in both modes and have no hold check.
-set crossing_bound 1176
+set crossing_bound $func_period
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $crossing_bound
 set_false_path -hold -from [get_ports rst_n]
 

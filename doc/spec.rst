@@ -696,3 +696,87 @@ D     80    ``#``, ``pqrstuvw``, at 89, d 8, L 7   rep2 of (4, 1, 8),  plain, ``
 C and D go on from the offsets that B left, which is what D's ``OV`` shows.
 Derived again by the entropy-coding block, B's and D's ``OV`` become 3 and 11,
 the values of the base column, since the matches themselves are the same here.
+
+Speed grade g1000
+=================
+
+The ``g1000`` grade is the base's function at a core clock of 1.0 GHz, built
+as a derivative beside release 1.0. It keeps the engine's and the top's
+outlines, pin positions and pin order, so that it drops into the same places
+of the accelerator's floorplan. The revisions ``margin`` and ``blockrep`` stay
+at 850 MHz in release 1.0. The RTL, the macros, the scan chains, the clock
+gates, the layers and every limit that does not follow from the period are
+release 1.0's. The configurations are ``lzms_engine-g1000`` and
+``lzms_top-g1000``, and clock, mode and port names stay as above.
+
+Budgets
+-------
+
+The table restates each budget of the Budgets section for the grade. A budget
+that follows the period is derived below it.
+
+================================ ==========================================
+budget                           value
+================================ ==========================================
+core period                      1,000 ps (func), 10 ns (shift)
+setup and hold uncertainty       35 ps and 8 ps on ``clk``, 300 ps and 8 ps
+                                 on ``apb_pclk``, as in release 1.0
+on-chip variation                as in release 1.0
+stream ports                     470 ps input and output delay, from the mean
+                                 clock arrival, as in release 1.0
+APB ports                        5 ns of the 10 ns period
+engine ports                     500 ps each side
+engine boundary clock skew       at most 51 ps either way between the port
+                                 registers on the two sides, without the
+                                 derates
+APB crossing and ``rst_n``       ``set_max_delay`` of 1,000 ps, no hold
+scan shift                       100 MHz, ports at half the period
+SRAM read                        as in release 1.0
+SLVT                             at most 35% of cells
+macro power for IR               5.9 mW a ``fakeram_256x128``, 3.6 mW a
+                                 ``fakeregfile_128x64`` or ``fakeram_256x64``
+static IR drop per rail          0.6% in the engine, 1.4% at the top
+throughput (incompressible)      at least 3,750 MB/s
+================================ ==========================================
+
+Engine ports. Every engine port is registered on both sides, so a boundary
+path runs from one level's port register to the other's and has the whole
+period less the setup uncertainty. As in release 1.0, each level takes half
+the period: 500 ps of input and output delay from the mean clock arrival at
+the registers, for both levels' runs.
+
+Boundary skew. The levels' runs time the boundary against the mean clock
+arrival at their registers, so the skew between the top's tree and an engine's
+tree is seen only in flat timing. A skew of S ps moves S ps of the period from
+one side's half to the other's. Release 1.0 held it to 60 ps, 5.1% of 1,176
+ps. The grade keeps that share of its shorter period, so the skew is held to
+51 ps, and flat timing keeps setup and hold across every boundary positive
+with the skew that it measures.
+
+Crossings. The APB request and acknowledge cross through two-stage
+synchronizers, and the words that they qualify are held while they cross. A
+held word must have settled before its qualifier is seen, which is at least
+one core period after the qualifier changes. The bound on each direction of
+the crossing is therefore one core period, 1,000 ps, and ``rst_n``, which only
+enters its synchronizer, gets the same bound. Hold is not checked between the
+unrelated clocks, as in release 1.0.
+
+Port budgets of the top. The stream budget of 470 ps is the entropy-coding
+block's and does not follow the period, so a stream path inside the top has
+1,000 - 470 - 35 = 495 ps from the mean clock arrival (706 ps at 1,176 ps). The
+APB ports keep 5 ns of the APB period. In the shift mode every port takes half
+of the 10 ns period.
+
+Power. The macros' power for the IR analysis scales with the clock, from 5 and
+3 mW at 850 MHz to 5.9 and 3.6 mW at 1.0 GHz. The cells' power comes from the
+bench's activity at the grade's period.
+
+Throughput. An engine searches one position per cycle less one in sixteen,
+so four engines at 1.0 GHz give 4 x 1,000 x 15/16 = 3,750 MB/s on
+incompressible input. The bench runs at the grade's period (``+period_ns`` of
+1.0) and prints the figure.
+
+Outlines. The grade keeps release 1.0's outlines (Floorplan). The engine's
+core is held to 46% within 0.5 points with the grade's cells, taps and macros.
+If the grade's cells did not fit that band, the outline would be derived again
+as in the Floorplan section and the move stated here.

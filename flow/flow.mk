@@ -14,6 +14,12 @@ include $(PROJECT_ROOT)/tools/tools.mk
 endif
 
 BUILD_DIR ?= build
+
+# A speed grade's core period (ps) for the constraints, which take release
+# 1.0's 1,176 ps when it is unset (flow/grade.mk); it joins the stamps' words.
+ifdef LZMS_CLK_PERIOD_PS
+export LZMS_CLK_PERIOD_PS
+endif
 PYTHON ?= python3
 # a stage that fails leaves no result behind
 .DELETE_ON_ERROR:
@@ -94,10 +100,10 @@ ENGINE_MACRO_LIBS := $(call macro_libs,$(ENGINE_MACROS))
 ENGINE_MACRO_LEFS := $(call macro_lefs,$(ENGINE_MACROS))
 ENGINE_NETLIST := $(ENGINE)/synth/synth.v
 ENGINE_ENV = $(call layout_env,$(ENGINE),lzms_engine,$(ENGINE_CFG),$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_MACRO_LEFS),$(ENGINE_MACRO_LIBS))
-ENGINE_VIEWS = $(SS_LIB_FILES) $(ENGINE_MACRO_LIBS) $(SC_LEFS) $(ENGINE_MACRO_LEFS) $(DONT_USE_CELLS)
+ENGINE_VIEWS = $(SS_LIB_FILES) $(ENGINE_MACRO_LIBS) $(SC_LEFS) $(ENGINE_MACRO_LEFS) $(DONT_USE_CELLS) $(LZMS_CLK_PERIOD_PS)
 
 $(ENGINE)/stamps/1_synth.sha: FORCE
-	$(call content_stamp,$@,$(ENGINE_FILES) $(ENGINE_SDC) $(PROJECT_ROOT)/tools/synth.tcl,$(ENGINE_CFG),,$(SS_LIB_FILES) $(ENGINE_MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(ENGINE_INCLUDES))
+	$(call content_stamp,$@,$(ENGINE_FILES) $(ENGINE_SDC) $(PROJECT_ROOT)/tools/synth.tcl,$(ENGINE_CFG),,$(SS_LIB_FILES) $(ENGINE_MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(ENGINE_INCLUDES) $(LZMS_CLK_PERIOD_PS))
 
 $(ENGINE_NETLIST): $(ENGINE)/stamps/1_synth.sha
 	$(call run_synthesis,$(ENGINE),lzms_engine,$(ENGINE_FILES),,$(ENGINE_SDC),$(ENGINE_MACRO_LIBS),$(ENGINE_INCLUDES))
@@ -247,11 +253,11 @@ TOP_MACRO_LIBS := $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engi
 TOP_MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(ENGINE_LEF)
 TOP_NETLIST := $(TOP)/synth/synth.v
 TOP_ENV = $(call layout_env,$(TOP),lzms_top,$(TOP_CFG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
-TOP_VIEWS = $(SS_LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS)
+TOP_VIEWS = $(SS_LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS) $(LZMS_CLK_PERIOD_PS)
 TOP_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(TOP_SDC) $(LAYOUT_OPTIONS)
 
 $(TOP)/stamps/1_synth.sha: $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib FORCE
-	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(TOP_MACRO_LIBS) $(PROJECT_ROOT)/tools/synth.tcl,$(TOP_CFG),,$(SS_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(TOP_INCLUDES))
+	$(call content_stamp,$@,$(TOP_FILES) $(TOP_SDC) $(TOP_MACRO_LIBS) $(PROJECT_ROOT)/tools/synth.tcl,$(TOP_CFG),,$(SS_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_LEAK_PRICE) $(TOP_INCLUDES) $(LZMS_CLK_PERIOD_PS))
 
 $(TOP_NETLIST): $(TOP)/stamps/1_synth.sha
 	$(call run_synthesis,$(TOP),lzms_top,$(TOP_FILES),lzms_engine,$(TOP_SDC),$(TOP_MACRO_LIBS),$(TOP_INCLUDES))

@@ -108,6 +108,9 @@ xcheck-fault:
 FLAT_DIR := $(CHECK_DIR)/flat_timing
 FLAT_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_MACRO_LIBS := $(call macro_libs,$(ENGINE_MACROS) $(TOP_MACROS))
+# register skew at an engine boundary, without the derates (specification,
+# Budgets; a speed grade gives its own)
+FLAT_REGISTER_SKEW_PS ?= 60
 FLAT_REPORTS := $(foreach session,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/$(session).rpt)
 
 # Routed levels bring a SPEF for each corner and a clock tree. Placed levels
@@ -152,7 +155,7 @@ endif
 	$(call flat_session,func,FF)
 	$(call flat_session,shift,SS)
 	$(call flat_session,shift,FF)
-	$(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py $(FLAT_REPORTS) > $(FLAT_DIR)/summary.txt; \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/flat_timing_report.py --register-skew-ps $(FLAT_REGISTER_SKEW_PS) $(FLAT_REPORTS) > $(FLAT_DIR)/summary.txt; \
 	  status=$$?; cat $(FLAT_DIR)/summary.txt; exit $$status
 
 # $(1) fixture, $(2) message if it passes, $(3) the reason that it must fail on
@@ -187,15 +190,18 @@ flat-timing-fault:
 # layout targets
 
 TARGET_LEFS := $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(ENGINE_MACROS) $(TOP_MACROS)) $(ENGINE_LEF)
-SIGNOFF_REPORTS := $(BUILD_DIR)/signoff
-ENGINE_SIGNOFF_REPORT := $(SIGNOFF_REPORTS)/lzms_engine/report.json
-TOP_SIGNOFF_REPORT := $(SIGNOFF_REPORTS)/lzms_top/report.json
+SIGNOFF_REPORTS ?= $(BUILD_DIR)/signoff
+ENGINE_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/lzms_engine/report.json
+TOP_SIGNOFF_REPORT ?= $(SIGNOFF_REPORTS)/lzms_top/report.json
+# the limits that the targets are judged by; a speed grade gives its own
+ENGINE_LIMITS ?= $(PROJECT_ROOT)/signoff/lzms_engine.limits.toml
+TOP_LIMITS ?= $(PROJECT_ROOT)/signoff/lzms_top.limits.toml
 
 # $(1) engine DEF, $(2) top DEF, $(3) engine sign-off report, $(4) top sign-off report
 check_targets = $(PYTHON) $(PROJECT_ROOT)/scripts/check_targets.py --stage $(CHECK_STAGE) \
   --engine-def $(1) --top-def $(2) --lef $(TARGET_LEFS) --engine-settings $(ENGINE_CFG) \
   --engine-report $(3) --top-report $(4) \
-  --engine-limits $(PROJECT_ROOT)/signoff/lzms_engine.limits.toml --top-limits $(PROJECT_ROOT)/signoff/lzms_top.limits.toml
+  --engine-limits $(ENGINE_LIMITS) --top-limits $(TOP_LIMITS)
 
 check-targets:
 	@mkdir -p $(CHECK_DIR)
@@ -212,7 +218,7 @@ check-targets-fault:
 	while read name target; do \
 	  cases=$$((cases + 1)); \
 	  engine_def=$(CHECK_ENGINE_DEF); top_def=$(CHECK_TOP_DEF); \
-	  engine_report=$(SIGNOFF_REPORTS)/lzms_engine/report.json; top_report=$(SIGNOFF_REPORTS)/lzms_top/report.json; \
+	  engine_report=$(ENGINE_SIGNOFF_REPORT); top_report=$(TOP_SIGNOFF_REPORT); \
 	  case $$name in \
 	    engine_*) engine_def=$(TARGETS_FAULT)/$$name.def ;; \
 	    top_*) top_def=$(TARGETS_FAULT)/$$name.def ;; \

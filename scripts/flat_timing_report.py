@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Setup and hold of the flat sessions, one report each, in one table."""
 
+import argparse
 import re
 import sys
 
@@ -9,8 +10,9 @@ BOUNDARY = re.compile(r"(boundary|nominal) (\S+) (in|out) (registers|gates) path
 LABELS = ("boundary", "nominal")
 KINDS = ("registers", "gates")
 # The port registers on both sides of an engine boundary are held to this clock
-# skew, without the derates (specification, Budgets). A clock-gate enable is
-# timed by the gate's own check, so its skew is shown only.
+# skew, without the derates (specification, Budgets; a speed grade gives its
+# own by --register-skew-ps). A clock-gate enable is timed by the gate's own
+# check, so its skew is shown only.
 REGISTER_SKEW_PS = 60.0
 
 
@@ -99,9 +101,14 @@ def print_ranges(rows, sessions, title):
 
 
 def main():
-    paths = sys.argv[1:]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--register-skew-ps", type=float, default=REGISTER_SKEW_PS)
+    parser.add_argument("paths", nargs="*")
+    args = parser.parse_args()
+    paths = args.paths
     if not paths:
         sys.exit("flat_timing_report: no report given")
+    bound = args.register_skew_ps
     failed = []
     print(f"{'mode':<6} {'corner':<6} {'clocks':<10} {'setup wns':>9} {'tns':>9} {'worst':>8} "
           f"{'hold wns':>9} {'tns':>9} {'worst':>8} {'unannotated':>11}")
@@ -143,13 +150,13 @@ def main():
         if boundaries[label]:
             print_ranges(boundaries[label], sessions, title)
     skewed = [row for row in boundaries["nominal"]
-              if row[4] == "registers" and row[5] and max(abs(row[6][4]), abs(row[6][5])) > REGISTER_SKEW_PS]
+              if row[4] == "registers" and row[5] and max(abs(row[6][4]), abs(row[6][5])) > bound]
     for mode, corner, instance, direction, _, _, values in skewed:
         print(f"FAIL {mode} {corner} {instance} {direction}: register skew {span(values[4:6])} ps, "
-              f"beyond {REGISTER_SKEW_PS:g} ps without the derates")
+              f"beyond {bound:g} ps without the derates")
         failed.append(f"{mode} {corner}")
     if sessions:
-        print(f"Register skew without the derates is held to {REGISTER_SKEW_PS:g} ps either way; "
+        print(f"Register skew without the derates is held to {bound:g} ps either way; "
               "the gate enables' skew is shown only.")
 
     if unannotated:

@@ -1,5 +1,5 @@
 # lzms_engine, revision blockrep: an ECO on the base's routed engine (eco/blockrep)
-include = ["signoff/lzms_engine.limits.toml", "signoff/lzms_engine.common.toml"]
+include = ["signoff/lzms_engine.limits.toml", "signoff/lzms_engine.common.toml", "signoff/lzms_engine.modes.toml"]
 name = "lzms_engine-blockrep"
 design = "build/eco/blockrep/designs/lzms_engine.json"
 

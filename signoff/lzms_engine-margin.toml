@@ -1,5 +1,5 @@
 # lzms_engine, revision margin: an ECO on the base's routed engine (eco/margin)
-include = ["signoff/lzms_engine.limits.toml", "signoff/lzms_engine.common.toml"]
+include = ["signoff/lzms_engine.limits.toml", "signoff/lzms_engine.common.toml", "signoff/lzms_engine.modes.toml"]
 name = "lzms_engine-margin"
 design = "build/eco/margin/designs/lzms_engine.json"
 

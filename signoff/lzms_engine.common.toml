@@ -1,13 +1,7 @@
 # lzms_engine: settings shared by the base and its revisions, which each
-# configuration includes with the locked limits
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lzms_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lzms_engine.sdc"]
+# configuration includes with the locked limits, and the speed grades too;
+# the modes stand apart (signoff/lzms_engine.modes.toml), since a grade's modes
+# set its core period
 
 # engine boundary: every port is registered on both sides, so each side takes half the period
 [[timing.port]]

@@ -1,5 +1,5 @@
 # lzms_engine: the hardened engine partition
-include = ["signoff/lzms_engine.limits.toml", "signoff/lzms_engine.common.toml"]
+include = ["signoff/lzms_engine.limits.toml", "signoff/lzms_engine.common.toml", "signoff/lzms_engine.modes.toml"]
 design = "designs/lzms_engine.json"
 
 [files]

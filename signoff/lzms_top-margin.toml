@@ -1,6 +1,6 @@
 # lzms_top, revision margin: the base's routed top, unchanged, with the
 # revision's engine views (eco/margin)
-include = ["signoff/lzms_top.limits.toml", "signoff/lzms_top.common.toml"]
+include = ["signoff/lzms_top.limits.toml", "signoff/lzms_top.common.toml", "signoff/lzms_top.modes.toml"]
 name = "lzms_top-margin"
 design = "build/eco/margin/design.json"
 patience = 4

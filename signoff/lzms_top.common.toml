@@ -1,13 +1,7 @@
 # lzms_top: settings shared by the base and its revisions, which each
-# configuration includes with the locked limits
-
-[[mode]]
-name = "func"
-sdc = ["constraints/lzms_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lzms_top.sdc"]
+# configuration includes with the locked limits, and the speed grades too;
+# the modes stand apart (signoff/lzms_top.modes.toml), since a grade's modes
+# set its core period
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,5 +1,5 @@
 # lzms_top: input staging, sequence collector, APB registers and the four engines
-include = ["signoff/lzms_top.limits.toml", "signoff/lzms_top.common.toml"]
+include = ["signoff/lzms_top.limits.toml", "signoff/lzms_top.common.toml", "signoff/lzms_top.modes.toml"]
 design = "design.json"
 patience = 4
 

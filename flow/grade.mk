@@ -1,0 +1,148 @@
+# Speed grades: release 1.0's design at a faster core clock, built beside it
+# (specification, Speed grade g1000).
+#
+# A grade builds in $(BUILD_DIR)/GRADE by a sub-make of the same make files,
+# with
+#   - the core period for the constraints (LZMS_CLK_PERIOD_PS; the SDCs take
+#     release 1.0's 1,176 ps when it is unset),
+#   - release 1.0's layout settings with the grade's own (flow/GRADE/LEVEL.cfg)
+#     merged in by flow/merge_settings.py,
+#   - design descriptions with the grade's clock (scripts/grade_design.py), so
+#     that the bench runs at the grade's period,
+#   - its sign-off configurations, signoff/LEVEL-GRADE.toml, and the own
+#     checks with the grade's limits and flat timing's skew bound.
+# Nothing here changes a setting, a file or a default of release 1.0.
+#
+#   make g1000-TARGET     any flow or check target in the grade's sub-make
+#   make bench-g1000      the grade's benches (lock, design, bench)
+#   make signoff-g1000    the grade from RTL to GDS at both levels, its two
+#                         sign-off runs and the own checks (make -j3 runs
+#                         them side by side)
+#   make handoff-g1000    the grade's hand-off views
+
+GRADES := g1000
+GRADE_PERIOD_PS_g1000 := 1000
+GRADE_PERIOD_NS_g1000 := 1.0
+# flat timing's bound on the register skew at an engine boundary: 5.1% of the
+# period, as release 1.0's 60 ps of 1,176 (specification, Speed grade g1000)
+GRADE_SKEW_PS_g1000 := 51
+
+ifndef GRADE
+
+GRADE_SIGNOFF_REPORTS := $(BUILD_DIR)/signoff
+
+# the grade's sub-make; $(1) grade
+grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD_DIR=$(BUILD_DIR)/$(1) \
+  LZMS_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(1)) \
+  ENGINE_CFG=$(BUILD_DIR)/$(1)/settings/lzms_engine.cfg TOP_CFG=$(BUILD_DIR)/$(1)/settings/lzms_top.cfg \
+  ENGINE_JSON=$(BUILD_DIR)/$(1)/designs/lzms_engine.json TOP_JSON=$(BUILD_DIR)/$(1)/design.json \
+  SIGNOFF_REPORTS=$(GRADE_SIGNOFF_REPORTS) \
+  ENGINE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_engine-$(1)/report.json \
+  TOP_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_top-$(1)/report.json \
+  ENGINE_LIMITS=signoff/lzms_engine-$(1).limits.toml TOP_LIMITS=signoff/lzms_top-$(1).limits.toml \
+  FLAT_REGISTER_SKEW_PS=$(GRADE_SKEW_PS_$(1))
+
+define grade_rules
+# the grade's settings and design descriptions, rewritten only when their
+# content changes
+grade-sources-$(1):
+	@mkdir -p $(BUILD_DIR)/$(1)/settings $(BUILD_DIR)/$(1)/designs
+	$(PYTHON) flow/merge_settings.py flow/lzms_engine.cfg flow/$(1)/lzms_engine.cfg $(BUILD_DIR)/$(1)/settings/lzms_engine.cfg
+	$(PYTHON) flow/merge_settings.py flow/lzms_top.cfg flow/$(1)/lzms_top.cfg $(BUILD_DIR)/$(1)/settings/lzms_top.cfg
+	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS_$(1)) designs/lzms_engine.json $(BUILD_DIR)/$(1)/designs/lzms_engine.json
+	$(PYTHON) scripts/grade_design.py --period-ns $(GRADE_PERIOD_NS_$(1)) design.json $(BUILD_DIR)/$(1)/design.json
+
+$(1)-%: grade-sources-$(1)
+	$$(call grade_make,$(1)) $$*
+
+bench-$(1): grade-sources-$(1)
+	for level in lzms_engine lzms_top; do \
+	  $(SIGNOFF) run signoff/$$$$level-$(1).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/$$$$level-$(1).bench || exit 1; \
+	done
+
+handoff-$(1): grade-sources-$(1)
+	$$(call grade_make,$(1)) engine-all top-all
+
+# sign-off: the build, the engine's run, then the top's; the own checks on the
+# routed netlists beside them, and the targets' and DRC markers' checks, which
+# read the sign-off reports, last
+signoff-build-$(1): grade-sources-$(1)
+	$$(call grade_make,$(1)) engine-all top-all
+
+signoff-engine-$(1): signoff-build-$(1)
+	$$(call signoff_level,lzms_engine-$(1))
+
+signoff-top-$(1): signoff-engine-$(1)
+	$$(call signoff_level,lzms_top-$(1))
+
+signoff-own-$(1): signoff-build-$(1)
+	@mkdir -p $(SIGNOFF_VERDICTS)
+	$$(call grade_make,$(1)) -k CHECK_STAGE=routed scan-shift xcheck flat-timing checks-faults \
+	  > $(SIGNOFF_VERDICTS)/own-$(1).log 2>&1; echo "$$$$?" > $(SIGNOFF_VERDICTS)/own-$(1).status
+	grep -h -E '^(scan_shift|xcheck|flat_timing|check_targets):' $(SIGNOFF_VERDICTS)/own-$(1).log || true
+
+signoff-targets-$(1): signoff-top-$(1)
+	$$(call grade_make,$(1)) -k CHECK_STAGE=routed check-targets drc-markers \
+	  > $(SIGNOFF_VERDICTS)/targets-$(1).log 2>&1; echo "$$$$?" > $(SIGNOFF_VERDICTS)/targets-$(1).status
+	tail -16 $(SIGNOFF_VERDICTS)/targets-$(1).log
+
+signoff-$(1): signoff-own-$(1) signoff-targets-$(1)
+	@status=0; for part in lzms_engine-$(1) lzms_top-$(1) own-$(1) targets-$(1); do \
+	  code=$$$$(cat $(SIGNOFF_VERDICTS)/$$$$part.status); echo "$$$$part: exit $$$$code"; \
+	  [ "$$$$code" = 0 ] || status=1; done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_VERDICTS)/lzms_engine-$(1).log $(SIGNOFF_VERDICTS)/lzms_top-$(1).log; exit $$$$status
+
+.PHONY: grade-sources-$(1) bench-$(1) handoff-$(1) signoff-build-$(1) signoff-engine-$(1) signoff-top-$(1) \
+  signoff-own-$(1) signoff-targets-$(1) signoff-$(1)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+
+endif
+
+# ---------------------------------------------------------------------------
+# Release 1.0 stays as it was: 'make handoff' on clean copies (git archive) of
+# the reference commit and of HEAD, side by side, then every netlist, DEF and
+# GDS of release 1.0 compared byte for byte (scripts/release_compare.py).
+# Uncommitted changes are not in either copy.
+RELEASE_REFERENCE ?= 7d12c68
+RELEASE_COMPARE := $(BUILD_DIR)/release_compare
+RELEASE_COMPARE_THREADS ?= 4
+
+# $(1) side (reference, head), $(2) commit
+define release_build
+	rm -rf $(RELEASE_COMPARE)/$(1) && mkdir -p $(RELEASE_COMPARE)/$(1)
+	git archive $(2) | tar -x -C $(RELEASE_COMPARE)/$(1)
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_COMPARE)/$(1) handoff TOOL_THREADS=$(RELEASE_COMPARE_THREADS) \
+	  > $(RELEASE_COMPARE)/$(1).log 2>&1 || { tail -20 $(RELEASE_COMPARE)/$(1).log; exit 1; }
+endef
+
+release-compare-reference:
+	$(call release_build,reference,$(RELEASE_REFERENCE))
+
+release-compare-head:
+	$(call release_build,head,HEAD)
+
+release-compare: release-compare-reference release-compare-head
+	$(PYTHON) scripts/release_compare.py --reference $(RELEASE_COMPARE)/reference/build \
+	  --build $(RELEASE_COMPARE)/head/build > $(RELEASE_COMPARE)/compare.txt; \
+	  status=$$?; cat $(RELEASE_COMPARE)/compare.txt; exit $$status
+
+# the comparison must fail on a copy of HEAD's outputs with one DEF changed
+RELEASE_CHANGED := $(RELEASE_COMPARE)/changed
+RELEASE_CHANGED_FILE := lzms_engine/results/6_final.def
+
+release-compare-fault:
+	rm -rf $(RELEASE_CHANGED)
+	for file in $$($(PYTHON) scripts/release_compare.py --list); do \
+	  mkdir -p $(RELEASE_CHANGED)/$$(dirname $$file); \
+	  ln -s $(abspath $(RELEASE_COMPARE)/head/build)/$$file $(RELEASE_CHANGED)/$$file; done
+	rm $(RELEASE_CHANGED)/$(RELEASE_CHANGED_FILE)
+	sed '1s/^/# one line added\n/' $(RELEASE_COMPARE)/head/build/$(RELEASE_CHANGED_FILE) > $(RELEASE_CHANGED)/$(RELEASE_CHANGED_FILE)
+	@if $(PYTHON) scripts/release_compare.py --reference $(RELEASE_COMPARE)/reference/build \
+	  --build $(RELEASE_CHANGED) > $(RELEASE_CHANGED)/compare.txt; then \
+	  cat $(RELEASE_CHANGED)/compare.txt; echo "release_compare passed a changed DEF"; exit 1; fi
+	@grep -F 'FAIL $(RELEASE_CHANGED_FILE): differs' $(RELEASE_CHANGED)/compare.txt
+	@tail -1 $(RELEASE_CHANGED)/compare.txt
+
+.PHONY: release-compare release-compare-reference release-compare-head release-compare-fault
