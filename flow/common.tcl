@@ -81,6 +81,38 @@ proc load_checkpoint {stage {tree_built 0} {parasitics {}}} {
   load_constraints $tree_built $parasitics
 }
 
+# Pins from a pin file (scripts/pins.py extract): one line a pin, name, layer,
+# its shape on the die in database units and its placement status. A speed
+# grade takes release 1.0's pins this way, so that it keeps their places.
+proc place_pins_from_file {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer_name xl yl xh yh status
+    set term [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$term eq "NULL" || $layer eq "NULL"} {
+      close $handle
+      error "$path: no port $name or no layer $layer_name"
+    }
+    foreach old [$term getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $layer $xl $yl $xh $yh
+    # the database calls DEF's FIXED FIRM
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+  }
+  close $handle
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && ![llength [$term getBPins]]} {
+      error "$path: no place for port [$term getName]"
+    }
+  }
+}
+
 proc save_checkpoint {stage} {
   write_db $::results/$stage.odb
   write_def $::results/$stage.def

@@ -161,6 +161,36 @@ proc register_median {clock skip_master} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+# A block named in BLOCK_CLOCK_DIRECT takes its pin off the tree's leaf buffer
+# that drives that pin alone, and onto the leaf's input net: the buffer is
+# removed, and the pin comes one buffer earlier.
+proc bypass_leaf_buffer {inst pin} {
+  set term [$inst findITerm $pin]
+  set net [$term getNet]
+  set loads {}
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend drivers $other
+    } else {
+      lappend loads $other
+    }
+  }
+  if {[llength $drivers] != 1 || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+    error "[$inst getName]/$pin: its clock net has [llength $drivers] drivers and [llength $loads] loads, not one of each"
+  }
+  set leaf [[lindex $drivers 0] getInst]
+  set input [$leaf findITerm A]
+  if {$input eq "NULL"} {
+    error "[$inst getName]/$pin: driver [$leaf getName] is no buffer"
+  }
+  set feed [$input getNet]
+  $term disconnect
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+  $term connect $feed
+}
+
 if {[info exists cfg(BLOCK_CLOCK_PINS)]} {
   unset_timing_derate
   set handle [open $reports/4_cts_block_clocks.rpt w]
@@ -180,9 +210,17 @@ if {[info exists cfg(BLOCK_CLOCK_PINS)]} {
     }
     set inside [clock_tree_path $view $pin]
     set target [register_median $cfg(BLOCK_CLOCK) $block_master]
+    set blocks {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] ne $block_master} continue
+      if {[[$inst getMaster] getName] eq $block_master} {
+        lappend blocks $inst
+      }
+    }
+    foreach inst $blocks {
       set name [$inst getName]
+      if {[info exists cfg(BLOCK_CLOCK_DIRECT)] && $name in $cfg(BLOCK_CLOCK_DIRECT)} {
+        bypass_leaf_buffer $inst $pin
+      }
       set before [get_property [get_pins $name/$pin] arrival_max_rise]
       lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
       lassign [outside_point [$inst getBBox] $pin_x $pin_y [expr {round($cfg(MACRO_BUFFER_GAP) * $dbu)}]] x y

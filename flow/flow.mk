@@ -100,6 +100,8 @@ ENGINE_MACRO_LIBS := $(call macro_libs,$(ENGINE_MACROS))
 ENGINE_MACRO_LEFS := $(call macro_lefs,$(ENGINE_MACROS))
 ENGINE_NETLIST := $(ENGINE)/synth/synth.v
 ENGINE_ENV = $(call layout_env,$(ENGINE),lzms_engine,$(ENGINE_CFG),$(ENGINE_NETLIST),$(ENGINE_SDC),$(ENGINE_MACRO_LEFS),$(ENGINE_MACRO_LIBS))
+# a pin file that the settings name (PIN_PLACEMENT), for the floorplan's stamp
+ENGINE_PIN_FILE ?=
 ENGINE_VIEWS = $(SS_LIB_FILES) $(ENGINE_MACRO_LIBS) $(SC_LEFS) $(ENGINE_MACRO_LEFS) $(DONT_USE_CELLS) $(LZMS_CLK_PERIOD_PS)
 
 $(ENGINE)/stamps/1_synth.sha: FORCE
@@ -117,7 +119,7 @@ $(ENGINE)/logs/equivalence.log: $(ENGINE_NETLIST) $(ENGINE)/synth/ref.v
 ENGINE_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(ENGINE_SDC) $(LAYOUT_OPTIONS)
 
 $(ENGINE)/stamps/2_floorplan.sha: $(ENGINE_NETLIST) FORCE
-	$(call content_stamp,$@,$< $(ENGINE_STAGE_SCRIPTS) $(FLOW_DIR)/lzms_engine_floorplan.tcl $(FLOW_DIR)/lzms_engine_grid.tcl,$(ENGINE_CFG),floorplan grid scan,$(ENGINE_VIEWS))
+	$(call content_stamp,$@,$< $(ENGINE_STAGE_SCRIPTS) $(FLOW_DIR)/lzms_engine_floorplan.tcl $(FLOW_DIR)/lzms_engine_grid.tcl $(ENGINE_PIN_FILE),$(ENGINE_CFG),floorplan grid scan,$(ENGINE_VIEWS))
 
 $(ENGINE)/results/2_floorplan.odb: $(ENGINE)/stamps/2_floorplan.sha
 	$(call run_layout,$(FLOW_DIR)/lzms_engine_floorplan.tcl,$(ENGINE)/logs/2_floorplan.log,$(ENGINE_ENV))
@@ -253,6 +255,7 @@ TOP_MACRO_LIBS := $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engi
 TOP_MACRO_LEFS := $(call macro_lefs,$(TOP_MACROS)) $(ENGINE_LEF)
 TOP_NETLIST := $(TOP)/synth/synth.v
 TOP_ENV = $(call layout_env,$(TOP),lzms_top,$(TOP_CFG),$(TOP_NETLIST),$(TOP_SDC),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS))
+TOP_PIN_FILE ?=
 TOP_VIEWS = $(SS_LIB_FILES) $(SC_LEFS) $(DONT_USE_CELLS) $(LZMS_CLK_PERIOD_PS)
 TOP_STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/scan.tcl $(TOP_SDC) $(LAYOUT_OPTIONS)
 
@@ -269,7 +272,7 @@ $(TOP)/logs/equivalence.log: $(TOP_NETLIST) $(TOP)/synth/ref.v
 	$(call run_equivalence,$(TOP),lzms_top,$(TOP_MACRO_LIBS),clk apb_pclk,rst_n=0 apb_presetn=0)
 
 $(TOP)/stamps/2_floorplan.sha: $(TOP_NETLIST) $(ENGINE_LEF) FORCE
-	$(call content_stamp,$@,$(TOP_NETLIST) $(ENGINE_LEF) $(TOP_MACRO_LIBS) $(TOP_STAGE_SCRIPTS) $(FLOW_DIR)/lzms_top_floorplan.tcl $(FLOW_DIR)/lzms_top_grid.tcl $(FLOW_DIR)/lzms_top_pins.tcl,$(TOP_CFG),floorplan grid scan,$(TOP_VIEWS))
+	$(call content_stamp,$@,$(TOP_NETLIST) $(ENGINE_LEF) $(TOP_MACRO_LIBS) $(TOP_STAGE_SCRIPTS) $(FLOW_DIR)/lzms_top_floorplan.tcl $(FLOW_DIR)/lzms_top_grid.tcl $(FLOW_DIR)/lzms_top_pins.tcl $(TOP_PIN_FILE),$(TOP_CFG),floorplan grid scan,$(TOP_VIEWS))
 
 $(TOP)/results/2_floorplan.odb: $(TOP)/stamps/2_floorplan.sha
 	$(call run_layout,$(FLOW_DIR)/lzms_top_floorplan.tcl,$(TOP)/logs/2_floorplan.log,$(TOP_ENV))

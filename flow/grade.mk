@@ -9,8 +9,11 @@
 #     merged in by flow/merge_settings.py,
 #   - design descriptions with the grade's clock (scripts/grade_design.py), so
 #     that the bench runs at the grade's period,
+#   - release 1.0's pins, from pin files of its routed layouts
+#     (flow/GRADE/LEVEL.pins, written by scripts/pins.py extract),
 #   - its sign-off configurations, signoff/LEVEL-GRADE.toml, and the own
-#     checks with the grade's limits and flat timing's skew bound.
+#     checks with the grade's limits and flat timing's skew bound, and the
+#     pins' check against the pin files.
 # Nothing here changes a setting, a file or a default of release 1.0.
 #
 #   make g1000-TARGET     any flow or check target in the grade's sub-make
@@ -40,7 +43,8 @@ grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD_DIR=$(BUILD_DIR)/$(1)
   ENGINE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_engine-$(1)/report.json \
   TOP_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_top-$(1)/report.json \
   ENGINE_LIMITS=signoff/lzms_engine-$(1).limits.toml TOP_LIMITS=signoff/lzms_top-$(1).limits.toml \
-  FLAT_REGISTER_SKEW_PS=$(GRADE_SKEW_PS_$(1))
+  FLAT_REGISTER_SKEW_PS=$(GRADE_SKEW_PS_$(1)) \
+  ENGINE_PIN_FILE=flow/$(1)/lzms_engine.pins TOP_PIN_FILE=flow/$(1)/lzms_top.pins
 
 define grade_rules
 # the grade's settings and design descriptions, rewritten only when their
@@ -77,9 +81,9 @@ signoff-top-$(1): signoff-engine-$(1)
 
 signoff-own-$(1): signoff-build-$(1)
 	@mkdir -p $(SIGNOFF_VERDICTS)
-	$$(call grade_make,$(1)) -k CHECK_STAGE=routed scan-shift xcheck flat-timing checks-faults \
+	$$(call grade_make,$(1)) -k CHECK_STAGE=routed scan-shift xcheck flat-timing pins checks-faults pins-fault \
 	  > $(SIGNOFF_VERDICTS)/own-$(1).log 2>&1; echo "$$$$?" > $(SIGNOFF_VERDICTS)/own-$(1).status
-	grep -h -E '^(scan_shift|xcheck|flat_timing|check_targets):' $(SIGNOFF_VERDICTS)/own-$(1).log || true
+	grep -h -E '^(scan_shift|xcheck|flat_timing|pins):' $(SIGNOFF_VERDICTS)/own-$(1).log || true
 
 signoff-targets-$(1): signoff-top-$(1)
 	$$(call grade_make,$(1)) -k CHECK_STAGE=routed check-targets drc-markers \
@@ -146,3 +150,16 @@ release-compare-fault:
 	@tail -1 $(RELEASE_CHANGED)/compare.txt
 
 .PHONY: release-compare release-compare-reference release-compare-head release-compare-fault
+
+# The grade's pin files against release 1.0's routed layouts of a build (by
+# default HEAD's, that release-compare made): they must still be its pins.
+PIN_SOURCE_BUILD ?= $(RELEASE_COMPARE)/head/build
+
+grade-pin-files:
+	@status=0; for grade in $(GRADES); do for level in lzms_engine lzms_top; do \
+	  out=$$($(PYTHON) scripts/pins.py compare --pins flow/$$grade/$$level.pins \
+	    --def $(PIN_SOURCE_BUILD)/$$level/results/6_final.def) || status=1; \
+	  echo "$$grade $$level: $$(echo "$$out" | tail -1)"; \
+	done; done; exit $$status
+
+.PHONY: grade-pin-files

@@ -81,9 +81,13 @@ tapcell -distance $cfg(TAP_DISTANCE) \
 source [file dirname [info script]]/lzms_engine_grid.tcl
 
 # pins
-set span [join $cfg(PIN_SPAN) -]
-set_io_pin_constraint -pin_names [get_ports *] -region $cfg(PIN_EDGE):$span
-place_pins -hor_layers $cfg(IO_PLACER_H) -ver_layers $cfg(IO_PLACER_V)
+if {[info exists cfg(PIN_PLACEMENT)]} {
+  place_pins_from_file $cfg(PIN_PLACEMENT)
+} else {
+  set span [join $cfg(PIN_SPAN) -]
+  set_io_pin_constraint -pin_names [get_ports *] -region $cfg(PIN_EDGE):$span
+  place_pins -hor_layers $cfg(IO_PLACER_H) -ver_layers $cfg(IO_PLACER_V)
+}
 
 save_checkpoint 2_floorplan
 report_utilization $reports/2_floorplan_utilization.rpt

@@ -108,7 +108,11 @@ tapcell -distance $cfg(TAP_DISTANCE) \
 source [file dirname [info script]]/lzms_top_grid.tcl
 
 # pins
-source [file dirname [info script]]/lzms_top_pins.tcl
+if {[info exists cfg(PIN_PLACEMENT)]} {
+  place_pins_from_file $cfg(PIN_PLACEMENT)
+} else {
+  source [file dirname [info script]]/lzms_top_pins.tcl
+}
 
 save_checkpoint 2_floorplan
 report_utilization $reports/2_floorplan_utilization.rpt

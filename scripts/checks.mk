@@ -281,6 +281,29 @@ drc-markers-fault:
 	$(call drc_markers_fault,no_markers,$(DRC_FIXTURES)/no_markers.txt,$(DRC_FIXTURES)/rule_fails.json,lists no marker of it)
 	$(call drc_markers_fault,no_section,$(DRC_FIXTURES)/no_markers.txt,$(DRC_FIXTURES)/no_drc_section.json,no drc section)
 
+# ---------------------------------------------------------------------------
+# pins of a speed grade: every signal pin on the layer, shape and place that
+# its pin file gives (release 1.0's), at both levels
+
+.PHONY: pins pins-fault
+
+pins:
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(ENGINE_PIN_FILE)" -a -n "$(TOP_PIN_FILE)" || { echo "pins: FAIL no pin file given"; exit 1; }
+	@{ $(PYTHON) $(PROJECT_ROOT)/scripts/pins.py compare --pins $(ENGINE_PIN_FILE) --def $(CHECK_ENGINE_DEF); e=$$?; \
+	   $(PYTHON) $(PROJECT_ROOT)/scripts/pins.py compare --pins $(TOP_PIN_FILE) --def $(CHECK_TOP_DEF); t=$$?; \
+	   [ $$e = 0 ] && [ $$t = 0 ]; } > $(CHECK_DIR)/pins.txt; status=$$?; grep '^pins:\|^FAIL' $(CHECK_DIR)/pins.txt | head -20; exit $$status
+
+# the top's DEF with rst_n moved 0.144 um along the north edge
+pins-fault:
+	@mkdir -p $(FAULT_DIR)/pins
+	$(PYTHON) $(PROJECT_ROOT)/tests/pins/shift_pin.py $(CHECK_TOP_DEF) $(FAULT_DIR)/pins/moved.def rst_n 144 0
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/pins.py compare --pins $(TOP_PIN_FILE) --def $(FAULT_DIR)/pins/moved.def \
+	  > $(FAULT_DIR)/pins/moved.txt; then cat $(FAULT_DIR)/pins/moved.txt; echo "pins passed a moved pin"; exit 1; fi
+	@grep '^FAIL rst_n: ' $(FAULT_DIR)/pins/moved.txt || { cat $(FAULT_DIR)/pins/moved.txt; echo "pins failed, but not on rst_n"; exit 1; }
+	@tail -1 $(FAULT_DIR)/pins/moved.txt
+	@rm -f $(FAULT_DIR)/pins/moved.def
+
 checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fault drc-markers-fault
 
 # ---------------------------------------------------------------------------
