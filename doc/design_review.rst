@@ -17,6 +17,12 @@ revisions' RTL patches. Where the covering bench case is still to be written
 with the revision's testbench, the last column says so, and a run that has
 not been made yet is marked as such.
 
+A review of the speed grade ``g1000`` read its specification section, its
+build plan (make files, constraints, settings and sign-off configurations) and
+the first build at 1.0 GHz, looking for what fails at the shorter period. It
+added G1 to G13. The fixes are in the specification's Speed grade g1000
+section and in the grade's settings and checks.
+
 ============ ============================================== ======== ============================================ ====================================
 id           failing case                                   severity fix, or reason for none                      covered by
 ============ ============================================== ======== ============================================ ====================================
@@ -142,4 +148,45 @@ R16          A core reset of exactly 4 cycles, the          medium   The interfa
              reset reaches the staging, the beat is taken            so ``raw_tready`` falls 5 cycles after       5 and 6 cycles pass
              and then lost in the reset.                             ``rst_n`` falls. The RTL is frozen and
                                                                      stays.
+G1           The pin placer placed the grade's pins from    high     The grade's floorplans take release 1.0's    ``make g1000-pins`` in the grade's
+             its new netlist: 245 of 249 engine pins moved           pins from pin files of its routed layouts    sign-off (every pin of both levels);
+             by up to 35.8 um (107 changed layer) and 100            (``PIN_PLACEMENT``), and a check compares    ``pins-fault`` (a moved ``rst_n``
+             of 103 north pins by up to 42.9 um, so the              every pin with them. The edge check of       fails); ``make grade-pin-files``
+             grade no longer drops into the accelerator's            check-targets could not see this.            against release 1.0's build
+             floorplan.
+G2           Flat timing's register skew failed: the        high     The top's tree takes ``u_engine0`` and       flat timing in the grade's sign-off
+             engines' output registers were clocked up to            ``u_engine3`` off their leaf buffers, and    (``func`` and ``shift``, SS and FF)
+             75 ps after the top's capture registers,                the top's registers that capture the
+             beyond the bound of 51 ps (and 60 ps).                  engines' outputs get a delay buffer on
+                                                                     each leaf net (grade's top settings).
+G3           The 51 ps bound is release 1.0's 60 ps scaled  low      The specification states that the skew is    specification, Speed grade g1000,
+             by the period, while a skew is a fixed tree             a tree delay and the bound a design rule     Budgets
+             delay.                                                  that keeps its share of the period.
+G4           The engine's routed area leaves about 170 um2  low      Each attempt records the engine's            check-targets ``utilization:engine``
+             to the 46.5% edge, and a larger outline                 utilization, and Vt swaps are preferred      in the grade's sign-off
+             cannot stay within the 37,000 um2 goal.                 over added cells.
+G5           The synchronizers' failure rate at 1.0 GHz is  low      Stated as unchecked in the specification:    not checked (no characterization)
+             not derived, and the kit's Liberty has no               the grade takes 176 ps of their resolution
+             resolution time constant.                               time.
+G6           The top's stream budget paragraph gave 706 ps  low      Corrected to 671 ps.                         specification, Speed grade g1000
+             at 1,176 ps, without the uncertainty.
+G7           The crossing derivation understated its        note     The derivation counts the capture edges      the top's sign-off ``max_delays_ns``
+             margin (a held word has about two core                  (about 2,000 ps into the core, 20 ns out).   of 1.0
+             periods).
+G8           The engine's IR drop projects to about 0.555%  low      Read in the grade's engine sign-off run.     the grade's engine sign-off ``ir``
+             of its 0.6% share with the macros' power
+             scaled.
+G9           The macros' typical-only views may read up to  low      Stated in the specification; the grade's     not checked beyond the views
+             58 ps early at SS, about as much slack as the           macro paths are estimates, as release
+             grade's macro paths keep.                               1.0's are.
+G10          Throughput clears 3,750 MB/s by 0.41%, so an   note     No RTL change was made for the grade, so     the grade's bench (3,765.3 MB/s)
+             RTL change that adds cycles could miss it.              the bench's cycle counts are release 1.0's.
+G11          Sign-off's rule on port registers tightens to  note     Noted in the specification; the port         the grade's top sign-off ``clocks``
+             50 ps (5% of the period).                               registers get no useful skew.
+G12          Release 1.0's top already overflowed 32        note     Each attempt's record gives the overflow     the grade's run records
+             gcells at global route and routed clean, so             beside the congestion map, and detailed
+             "no overflow before routing" is read as no              routing must end without violations.
+             more than release 1.0's.
+G13          ``scan_en`` is held by case analysis in both   note     Stated in the specification.                 not timed (as in release 1.0)
+             modes, so its own switching is never timed.
 ============ ============================================== ======== ============================================ ====================================

@@ -748,28 +748,52 @@ the registers, for both levels' runs.
 Boundary skew. The levels' runs time the boundary against the mean clock
 arrival at their registers, so the skew between the top's tree and an engine's
 tree is seen only in flat timing. A skew of S ps moves S ps of the period from
-one side's half to the other's. Release 1.0 held it to 60 ps, 5.1% of 1,176
-ps. The grade keeps that share of its shorter period, so the skew is held to
-51 ps, and flat timing keeps setup and hold across every boundary positive
-with the skew that it measures.
+one side's half to the other's. In flat timing a boundary path keeps the two
+levels' boundary slacks plus the 35 ps of setup uncertainty that each level
+subtracts on its own, less the skew and the derates on the clock paths that
+the two trees do not share. Release 1.0 held the skew to 60 ps, 5.1% of 1,176
+ps. The skew itself is a delay of the trees and does not shrink with the
+period, so the bound is a design rule rather than a derived limit. We keep its
+share of the period, 51 ps, so that each half of 500 ps loses no larger part
+to the skew than at 850 MHz. Flat timing then checks setup and hold across
+every boundary with the skew that it measures, and the levels' boundary paths
+are checked in their own runs with the half period.
 
 Crossings. The APB request and acknowledge cross through two-stage
 synchronizers, and the words that they qualify are held while they cross. A
-held word must have settled before its qualifier is seen, which is at least
-one core period after the qualifier changes. The bound on each direction of
-the crossing is therefore one core period, 1,000 ps, and ``rst_n``, which only
-enters its synchronizer, gets the same bound. Hold is not checked between the
-unrelated clocks, as in release 1.0.
+held word must have settled before its qualifier is seen. A qualifier that
+enters the core is seen two core edges after its first stage samples it, and
+the held address and write data launch on the same APB edge as the request,
+so they have about two core periods (2,000 ps). In the other direction the
+read data launch one core period before the acknowledge, which then passes
+two APB stages (20 ns). The bound on each direction is one core period, 1,000
+ps, which is within both, and ``rst_n``, which only enters its synchronizer,
+gets the same bound. Hold is not checked between the unrelated clocks, as in
+release 1.0. The mean time between failures of the two synchronizers in the
+core domain is not derived for either grade, because no resolution time
+constant is characterized for the kit's flops. The grade takes 176 ps from
+their resolution time, which lowers it by a factor that depends on that
+constant, so the figure stays unchecked.
 
 Port budgets of the top. The stream budget of 470 ps is the entropy-coding
 block's and does not follow the period, so a stream path inside the top has
-1,000 - 470 - 35 = 495 ps from the mean clock arrival (706 ps at 1,176 ps). The
-APB ports keep 5 ns of the APB period. In the shift mode every port takes half
-of the 10 ns period.
+1,000 - 470 - 35 = 495 ps from the mean clock arrival (671 ps at 1,176 ps).
+The APB ports keep 5 ns of the APB period. In the shift mode every port takes
+half of the 10 ns period. Sign-off holds the registers on port paths within 5%
+of the period of the mean clock arrival, which becomes 50 ps. ``scan_en`` is
+held by case analysis in both modes, as in release 1.0, so its own switching
+is not timed.
 
 Power. The macros' power for the IR analysis scales with the clock, from 5 and
 3 mW at 850 MHz to 5.9 and 3.6 mW at 1.0 GHz. The cells' power comes from the
 bench's activity at the grade's period.
+
+SRAM paths. The window and hash macros are timed from their typical view with
+a 10% derate at every corner, as in release 1.0. The cells slow by a factor of
+about 1.37 from TT to SS, so a macro that slowed as much would read up to
+about 58 ps later at SS than its view says. The grade's paths through the
+macros are therefore estimates, as release 1.0's are, with less slack to
+cover that difference than at 850 MHz.
 
 Throughput. An engine searches one position per cycle less one in sixteen,
 so four engines at 1.0 GHz give 4 x 1,000 x 15/16 = 3,750 MB/s on

@@ -246,6 +246,43 @@ if {[info exists cfg(BLOCK_CLOCK_PINS)]} {
   detailed_placement
   load_constraints 1 {estimate_parasitics -placement}
 }
+# Registers of this level that capture blocks' outputs, scan hops from the
+# blocks' chains included, get their clock later by a buffer on each leaf net
+# (BLOCK_CAPTURE_BUFFER).
+if {[info exists cfg(BLOCK_CAPTURE_BUFFER)]} {
+  set block_outputs {}
+  foreach pair $cfg(BLOCK_CLOCK_PINS) {
+    lassign [split $pair :] block_master pin
+    foreach cell [get_cells -filter "ref_name == $block_master"] {
+      lappend block_outputs {*}[get_pins [get_full_name $cell]/* -filter "direction == output"]
+    }
+  }
+  set leaves [dict create]
+  foreach pin [get_fanout -from $block_outputs -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} continue
+    if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock"]
+    if {[llength $clock_pin] != 1} continue
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+  }
+  set delayed 0
+  dict for {net pins} $leaves {
+    set pins [lsort -unique $pins]
+    insert_buffer -buffer_cell $cfg(BLOCK_CAPTURE_BUFFER) -load_pins [get_pins $pins] \
+      -buffer_name ${net}_capture_delay -net_name ${net}_capture_delay
+    incr delayed [llength $pins]
+  }
+  puts "capture registers of the blocks' outputs behind a delay buffer: $delayed on [dict size $leaves] leaf nets"
+  foreach net [$block getNets] {
+    if {[string match *_capture_delay* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  global_connect
+  detailed_placement
+  load_constraints 1 {estimate_parasitics -placement}
+}
 repair_constraints
 set macro_pins [macro_clock_pins $cfg(MACRO_CLOCK_PINS)]
 estimate_parasitics -placement

@@ -128,6 +128,10 @@ release-compare-head:
 	$(call release_build,head,HEAD)
 
 release-compare: release-compare-reference release-compare-head
+	$(MAKE) --no-print-directory release-compare-check
+
+# the comparison alone, on the two builds that are there
+release-compare-check:
 	$(PYTHON) scripts/release_compare.py --reference $(RELEASE_COMPARE)/reference/build \
 	  --build $(RELEASE_COMPARE)/head/build > $(RELEASE_COMPARE)/compare.txt; \
 	  status=$$?; cat $(RELEASE_COMPARE)/compare.txt; exit $$status
@@ -149,7 +153,7 @@ release-compare-fault:
 	@grep -F 'FAIL $(RELEASE_CHANGED_FILE): differs' $(RELEASE_CHANGED)/compare.txt
 	@tail -1 $(RELEASE_CHANGED)/compare.txt
 
-.PHONY: release-compare release-compare-reference release-compare-head release-compare-fault
+.PHONY: release-compare release-compare-check release-compare-reference release-compare-head release-compare-fault
 
 # The grade's pin files against release 1.0's routed layouts of a build (by
 # default HEAD's, that release-compare made): they must still be its pins.
