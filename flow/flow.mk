@@ -191,7 +191,9 @@ $(ENGINE_LEF): $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib
 # the top's M7 strap pitch keeps every piece's middle near a crossing.
 ENGINE_SPLIT_LEF := $(ENGINE_VIEWS_DIR)/lzms_engine.split.lef
 ENGINE_SUPPLY_PIECE := 5.4
-$(ENGINE_SPLIT_LEF): $(ENGINE_LEF) $(FLOW_DIR)/split_supply_pins.py
+# The SS view's recipe writes the LEF, which has no recipe of its own, so make
+# would not see a new LEF here without the view.
+$(ENGINE_SPLIT_LEF): $(ENGINE_LEF) $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib $(FLOW_DIR)/split_supply_pins.py
 	$(PYTHON) $(FLOW_DIR)/split_supply_pins.py $< $@ --length $(ENGINE_SUPPLY_PIECE) --layers M6
 
 $(ENGINE_GDS): $(ENGINE)/results/6_final.odb $(FLOW_DIR)/stream_gds.py
