@@ -114,6 +114,23 @@ dict for {name pins} $detached {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+# Registers whose clock pin moves to another leaf of the same tree once it is
+# built (CLOCK_SINK_MOVES, register:leaf net)
+if {[info exists cfg(CLOCK_SINK_MOVES)]} {
+  foreach pair $cfg(CLOCK_SINK_MOVES) {
+    lassign [split $pair :] name net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL" || ![string match clknet_leaf_* $net_name]} {
+      error "CLOCK_SINK_MOVES: no register $name or no leaf net $net_name"
+    }
+    set iterm [$inst findITerm CLK]
+    puts "clock pin of $name moved from [[$iterm getNet] getName] to $net_name"
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 global_connect
 detailed_placement
 
@@ -248,8 +265,10 @@ if {[info exists cfg(BLOCK_CLOCK_PINS)]} {
 }
 # Registers of this level that capture blocks' outputs, scan hops from the
 # blocks' chains included, get their clock later by a buffer on each leaf net
-# (BLOCK_CAPTURE_BUFFER).
+# (BLOCK_CAPTURE_BUFFER). Those named in BLOCK_CAPTURE_KEEP (patterns) stay on
+# the tree.
 if {[info exists cfg(BLOCK_CAPTURE_BUFFER)]} {
+  set keep [expr {[info exists cfg(BLOCK_CAPTURE_KEEP)] ? $cfg(BLOCK_CAPTURE_KEEP) : {}}]
   set block_outputs {}
   foreach pair $cfg(BLOCK_CLOCK_PINS) {
     lassign [split $pair :] block_master pin
@@ -264,6 +283,13 @@ if {[info exists cfg(BLOCK_CAPTURE_BUFFER)]} {
     if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
     set clock_pin [get_pins -of_objects $cell -filter "is_register_clock"]
     if {[llength $clock_pin] != 1} continue
+    set kept 0
+    foreach pattern $keep {
+      if {[string match $pattern [get_full_name $cell]]} {
+        set kept 1
+      }
+    }
+    if {$kept} continue
     dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
   }
   set delayed 0
