@@ -133,6 +133,22 @@ since all engines share ``raw_tready``; turning between engines at least every
 again: firmware that uses bit 1 or, in ``blockrep``, bit 2 writes it before
 the source sends again.
 
+Speed grade g1000
+=================
+
+The ``g1000`` grade is the base at a ``clk`` of 1.0 GHz (Rajkot-LZMS
+specification, Speed grade g1000). It has the base's outlines, pins, pin
+order, supply pins and feed points, so it drops into the same places of the
+accelerator's floorplan, and the base's function, registers and test
+access. ``make handoff-g1000`` writes its views in the same places under
+``build/g1000`` (``build/g1000/lzms_top/results/6_final.gds`` and so on). Its
+SDC is the base's with ``LZMS_CLK_PERIOD_PS`` set to 1000 in the environment:
+without it the constraints give 850 MHz. The APB crossing and ``rst_n`` are
+bounded to 1,000 ps, and ``rst_n`` must still stay low for at least five
+``clk`` cycles. Every pin of both levels lies where the base has it, which
+``make g1000-pins`` checks against the pin files taken from the base's routed
+layouts.
+
 Open items
 ==========
 

@@ -802,5 +802,9 @@ incompressible input. The bench runs at the grade's period (``+period_ns`` of
 
 Outlines. The grade keeps release 1.0's outlines (Floorplan). The engine's
 core is held to 46% within 0.5 points with the grade's cells, taps and macros.
-If the grade's cells did not fit that band, the outline would be derived again
-as in the Floorplan section and the move stated here.
+The grade's routed engine takes 16,659 um2 of its 35,998 um2 core, 46.28% (run
+P14), so the outline does not move. That leaves about 80 um2 to the band's
+upper edge. Past it, an outline derived at 46% would be about 163.1 x 228.3 um
+(37,230 um2), over the die-area goal of 37,000 um2, so the grade has little
+room for cells beyond what it has.
+The pins keep release 1.0's places, layers and order at both levels.

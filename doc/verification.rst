@@ -376,3 +376,31 @@ beat taken there, while 5 and 6 cycles passed. The reset reaches the staging
 through four register stages, so the interface now asks for at least 5 cycles
 (design review, R16). No committed case resets for exactly 5 cycles: the base
 cases use 8 and 240, and the revisions' 24.
+
+Speed grade g1000
+=================
+
+The grade ``g1000`` has release 1.0's RTL, so it is judged by the same
+testbench and cases, unchanged, at its own period. Its design descriptions
+give ``clk`` a period of 1.0 ns, which the sign-off command passes to every
+run as ``+period_ns``. In the release run P14 all twelve runs passed at both
+levels, and the workload run gave 3,765.3 MB/s on incompressible input
+against the grade's 3,750. The cycle counts are release 1.0's (27,896 in the
+workload run), because the figure scales with the period alone. CI runs the
+grade's bench beside the base's (``make bench-g1000``).
+
+The sign-off runs of P14 repeat coverage and the mutant draws on the grade's
+configurations. The engine's gave 644 of 645 lines and 285 of 286 branches,
+and caught 27 of 30 mutants and 18 of 20 in control logic, the same survivors
+as in release 1.0 (listed above). The top's figures are in the README's
+target table for the grade.
+
+Two own checks were added for the grade, and each was seen to fail on a bad
+input. ``make g1000-pins`` compares every signal pin of the grade's routed
+engine and top with the pin files taken from release 1.0's routed layouts
+(``make g1000-pins-fault`` moves ``rst_n`` by 0.144 um and must fail on it),
+and ``make grade-pin-files`` compares the pin files themselves with a release
+1.0 build. ``make release-compare`` builds release 1.0 from clean copies of
+``7d12c68`` and of HEAD and compares its 22 netlists, DEFs and GDS byte for
+byte (``make release-compare-fault`` adds a line to one DEF and must fail on
+it).

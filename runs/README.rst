@@ -54,6 +54,16 @@ P9       5d55e36    top,         sign-off      0 (+114.9) 0        +10.9    --  
                     ``margin``   (release)                                            M4.W.3
 P9       5d55e36    top,         sign-off      0 (+114.9) 0        +10.9    --        16,853   2,887
                     ``blockrep`` (release)                                            M4.W.3
+P10      ddf76e5    engine,      routed        0 (+32.2)  0        +11.5    3 tracks, 0        4,048
+                    ``g1000``                                               cleared
+P10      ddf76e5    top,         routed        0 (+104.3) 0        +14.4    --        0        2,956
+                    ``g1000``
+P11      27df209    engine,      routed        0 (+58.1)  0        +15.5    3 tracks, 0        4,142
+                    ``g1000``                                               cleared
+P11      27df209    top,         routed        0 (+108.0) 0        +11.8    --        0        3,012
+                    ``g1000``
+P12      68e68b8    top,         routed        0 (+94.2)  0        +12.4    7 tracks, 0        2,980
+                    ``g1000``                                               cleared
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
@@ -99,5 +109,10 @@ Records:
   revisions at both levels; the figures of the README's release section and
   of ``runs/signoff.csv``, and the pictures of each ECO's added cells
   (``lzms_engine_margin_eco.png``, ``lzms_engine_blockrep_eco.png``).
+* ``p10_g1000_closure.rst``: the speed grade ``g1000`` at 1.0 GHz, its first
+  build and the two that followed: release 1.0's pins, the engines' clocks
+  balanced and the top's capture registers clocked later, until flat timing
+  held the boundary skew; the pictures and congestion maps of the grade
+  (``g1000_*.png``).
 * ``handover.rst``: the congestion and restart-loop findings of all runs,
   gathered for the hand-over.

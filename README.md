@@ -11,6 +11,8 @@ with 54 SRAM macros.
 
 ![lzms_top routed](runs/lzms_top_routed.png)
 
+Release 1.1 adds the speed grade `g1000`, the base at 1.0 GHz in the same
+outlines and pin places (see Speed grade `g1000` and Release 1.1 below).
 Release 1.0 is run P9, `make signoff` with the record flag from a clean
 checkout of commit `5d55e36`, which built the base and both revisions at both
 levels to GDS and ran the sign-off of each (see Release 1.0 below). The engine of
@@ -112,6 +114,48 @@ top's netlist and layout stay the base's. Figures from the release run P9
 | top sign-off | PASS, or OPEN on the `tool:` rows | SIGNOFF OPEN: 28 passed; open `frozen` and `drc` (M4.W.3), both `tool:` rows | P9, `5d55e36` |
 | own checks | all pass | all pass: scan shift (8 chains, 25,170 flops), four-state check, flat timing (setup +103.3 ps at SS, hold +11.3 ps), check-targets, drc-markers (16,853 of 16,853 on pins), frozen macros and frozen top, each on its bad input too | P9, `5d55e36` |
 
+## Speed grade `g1000`
+
+The grade `g1000` is the base's function at a `clk` of 1.0 GHz, in release
+1.0's outlines and pin places, built beside release 1.0 by `make
+signoff-g1000` into `build/g1000` (specification, Speed grade g1000). The RTL
+is release 1.0's. The grade differs only in its core period, which the
+constraints take from `LZMS_CLK_PERIOD_PS`, and in its layout settings
+(`flow/g1000/`): release 1.0's pins from pin files of its routed layouts, the
+outer engines hung one buffer higher in the top's clock tree, the top's
+registers that capture the engines' outputs clocked later by a buffer on their
+leaf nets, and one port register moved to a neighbouring leaf.
+`runs/p10_g1000_closure.rst` records how each was found. The revisions stay
+at 850 MHz in release 1.0.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput, incompressible input, four engines, bench at 1.0 ns | at least 3,750 MB/s | 3,765.3 MB/s (bench, workload run) | P14 sign-off, `850a38f` |
+| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.000 ns | at least 0 | +62.5 ps | P14 sign-off, `850a38f` |
+| engine hold slack, every corner | at least 0 | +15.1 ps (FF) | P14 sign-off, `850a38f` |
+| top setup slack at SS (engines by their views) | at least 0 | TOP_SETUP | P14 sign-off, `850a38f` |
+| top hold slack, every corner | at least 0 | TOP_HOLD | P14 sign-off, `850a38f` |
+| registers on the top's port paths | within 50 ps (5%) of their mean | TOP_PORT_SKEW | P14 sign-off, `850a38f` |
+| APB crossing and `rst_n` bound | 1.0 ns | TOP_MAX_DELAY | P14 sign-off, `850a38f` |
+| flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +51.1 ps (`func` SS), hold +15.1 ps (`func` FF), every net annotated | P14 flat timing, `850a38f` |
+| register skew across the engine boundaries, no derates | at most 51 ps either way | -43.3 to +34.1 ps into the engines, -40.6 to +23.2 ps out of them (SS and FF) | P14 flat timing, `850a38f` |
+| engine static IR drop per rail | 0.6% | VDD 0.454%, VSS 0.512% | P14 sign-off, `850a38f` |
+| top static IR drop per rail | 1.4% | TOP_IR | P14 sign-off, `850a38f` |
+| engine and top IR together | at most 2% | IR_SUM | P14 check-targets, `850a38f` |
+| power, workload at 1.0 GHz | recorded | engine 115.3 mW, top TOP_POWER (TT) | P14 sign-off, `850a38f` |
+| SLVT share of cells | at most 35% | engine 2.8%, top TOP_SLVT | P14 check-targets, `850a38f` |
+| engine outline | release 1.0's, 46% within 0.5 points, at most 37,000 um2 | 162.216 x 227.102 um, 36,840 um2, 46.28% routed | P14 check-targets and sign-off, `850a38f` |
+| top outline | release 1.0's, channels at most 10 um, at most 240,000 um2 | 690.984 x 345.492 um, 238,729 um2, channels 9.960 to 10.000 um | P14 check-targets, `850a38f` |
+| pins | release 1.0's places, layers and order | 249 of 249 engine pins and 402 of 402 top pins on release 1.0's | P14 `g1000-pins` and `grade-pin-files`, `850a38f` |
+| engine cells (estimate 26,000) | ceiling 52,000 | 20,255 synthesized | P14 sign-off, `850a38f` |
+| coverage, all runs | 90% of lines and branches | engine 99.8% / 99.7%, top TOP_COVERAGE | P14 sign-off, `850a38f` |
+| mutants caught | sign-off's floor | engine 27 of 30 and 18 of 20, top TOP_MUTANTS | P14 sign-off, `850a38f` |
+| routing | no router violations | both levels 0 | P14 build and sign-off, `850a38f` |
+| release 1.0 unchanged | its netlists, DEFs and GDS byte for byte as from `7d12c68` | 22 of 22 files the same (`make release-compare`); a changed DEF fails it | P14, `850a38f` |
+
+As in release 1.0, figures through the SRAM macros rest on their typical-only
+timing views and are estimates.
+
 ## Release 1.0
 
 Release 1.0 is commit `5d55e36`; every figure above comes from its release
@@ -149,6 +193,44 @@ macros (slack through a macro, power, IR drop) rest on the macros'
 typical-only timing views and are estimates. The mutant survivors are listed
 in the verification plan.
 
+What those checks left out. The sign-off runs of P9 state in their notes what
+each check did not cover, and a check that passed passed only within these
+limits:
+
+| check | what it left out (P9's runs, base; the revisions' runs alike) |
+|---|---|
+| DRC | the deck ran on a sample of windows: 79 of the engine's 391 and 490 of the top's 2,450 in each run. Markers of the rules that stock blocks break too (31,644 in 11 rules at the engine, 120,363 in 13 at the top) are not judged. The SRAM macros are black boxes taken as their LEF pins |
+| LVS | ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted. The top traced the engines to their pins and did not check inside them |
+| equivalence of the top with its RTL (`rtl`) | not a full proof: 1 of the 12,303 compare points (`u_staging.accept_bytes[1]`) rests on 20,000 random cycles. Both levels were compared with `scan_en` at 0, without the scan outputs |
+| crossings | the `shift` mode only shifts the chains and was not searched; at the top the check is structural, and the data's stability is left to the bench |
+| power | the activity comes from a run without cell delays, so glitch power is left out |
+| slack, power, IR through the SRAMs | the macros have typical-only timing views, so those figures are estimates |
+
+## Release 1.1
+
+Release 1.1 is the speed grade `g1000` at commit `850a38f`; every figure of
+its table above comes from its release run P14 (`make -j3 signoff-g1000
+SIGNOFF_FLAGS=--record` and `make -j2 release-compare` on a clean checkout,
+`runs/p14_g1000_release.rst`). The commits after `850a38f` change documents
+and run records only.
+
+Signed off (SIGNOFF PASS): the engine `lzms_engine-g1000`.
+
+RELEASE_11_TOP
+
+The project's own checks passed on the grade: scan shift through all eight
+chains of the flat netlist, the four-state reset check, flat timing in `func`
+and `shift` at SS and FF with the register skew held to 51 ps, check-targets,
+the DRC markers' check, the pins against release 1.0's, and the fault run of
+each. Release 1.0's netlists, DEFs and GDS came out of the same checkout byte
+for byte as from `7d12c68`, so release 1.0 stands as signed off in P9. The
+grade's sign-off runs leave out what release 1.0's did (see above): DRC on a
+sample of windows, LVS without devices, one compare point of the top's RTL
+check on random cycles, `shift` not searched beyond the chains, no glitch
+power, and the SRAMs' typical-only views, which at 1.0 GHz cover less of the
+difference to a slow-corner macro than at 850 MHz (specification, Speed grade
+g1000).
+
 ## Layout of the repository
 
 | folder | contents |
@@ -179,7 +261,7 @@ The test command, which CI runs, is
 
 It runs the model's tests, `signoff run --only lock,design,bench` and
 `--only coverage` on both levels, the same bench on each revision's patched
-copy of the sources, the ECO patch finder on a bad input, mutants, the
+copy of the sources and on the speed grade's configurations at 1.0 ns, the ECO patch finder on a bad input, mutants, the
 four-state reset check (and the check on a bad input), synthesis, floorplan,
 scan insertion and placement of the engine, which stop on an illegal macro or
 an unconnected supply (shown on bad inputs), the floorplan check (and the
@@ -211,12 +293,30 @@ and logs go to `build/signoff/verdicts/`. Without `--record`,
 run P9, from a clean checkout), most of it the three tops' sign-off runs of
 about 115 minutes each.
 
-Where the sign-off command cannot judge an item, the row in `signoff/pending`
-says so with a reason that starts with `tool:`. There are five such rows, all
-at the top, and each was tried again in the release run P9:
+The speed grade has targets of its own:
 
-* DRC rule M4.W.3 of the base's top and of each revision's top
-  (`lzms_top`, `lzms_top-margin`, `lzms_top-blockrep`). Its markers lie on the
+    make -j3 signoff-g1000 SIGNOFF_FLAGS=--record
+    make -j2 release-compare
+
+The first builds the grade from RTL to GDS at both levels in `build/g1000`,
+runs `signoff` on `lzms_engine-g1000` and then on `lzms_top-g1000`, and the
+same own checks as the base's with the grade's limits, plus `g1000-pins`
+(every pin against release 1.0's, and a moved pin that must fail). It took
+TIME_P14 in P14. The second runs `make handoff` on clean copies (`git
+archive`) of `7d12c68` and of HEAD side by side and compares release 1.0's
+22 netlists, DEFs and GDS byte for byte (`scripts/release_compare.py`);
+`make release-compare-fault` shows it failing on a changed DEF. It took about
+25 minutes. `make g1000-TARGET` runs any flow or check target in the grade's
+folder, and `make handoff-g1000` writes the grade's views.
+
+Where the sign-off command cannot judge an item, the row in `signoff/pending`
+says so with a reason that starts with `tool:`. There are six such rows, all
+at the top. The five of release 1.0 were tried again in P9, and the grade's
+in P14:
+
+* DRC rule M4.W.3 of the base's top, of each revision's top and of the
+  grade's (`lzms_top`, `lzms_top-margin`, `lzms_top-blockrep`,
+  `lzms_top-g1000`). Its markers lie on the
   supply pins of the SRAM macros within the engines: the engine's run takes
   those macros as black boxes and the top's run does not. `make drc-markers`
   (`drc-markers-REV`) stands in for that rule at the top: it passes only if
