@@ -64,12 +64,19 @@ P11      27df209    top,         routed        0 (+108.0) 0        +11.8    --  
                     ``g1000``
 P12      68e68b8    top,         routed        0 (+94.2)  0        +12.4    7 tracks, 0        2,980
                     ``g1000``                                               cleared
+P13      850a38f    top,         routed        0 (+66.5)  0        +15.1    4 tracks, 0        3,009
+                    ``g1000``                                               cleared
+P14      850a38f    engine,      sign-off      0 (+62.5)  0        +15.1    3 tracks, 0        4,142
+                    ``g1000``    (release)                                  cleared
+P14      850a38f    top,         sign-off      0 (+74.0)  0        +14.7    4 tracks, 16,858   3,009
+                    ``g1000``    (release)                                  cleared   M4.W.3
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
 12,000 for the top's own logic (the specification's limits are ceilings of
 twice those, DR13). P1 counts from its record, P2 and P3 from the engine's
-sign-off runs, P4, P5, P7 and P9 from both levels' sign-off runs (the base); ``--`` is a count
+sign-off runs, P4, P5, P7 and P9 from both levels' sign-off runs (the base), P14 from the
+grade's; ``--`` is a count
 that no run recorded.
 
 ======== ============ ============
@@ -82,6 +89,7 @@ P4       20,064       11,762
 P5       20,064       11,762
 P7       20,064       11,753
 P9       20,064       11,753
+P14      20,255       11,801
 ======== ============ ============
 
 Records:
@@ -110,9 +118,13 @@ Records:
   of ``runs/signoff.csv``, and the pictures of each ECO's added cells
   (``lzms_engine_margin_eco.png``, ``lzms_engine_blockrep_eco.png``).
 * ``p10_g1000_closure.rst``: the speed grade ``g1000`` at 1.0 GHz, its first
-  build and the two that followed: release 1.0's pins, the engines' clocks
-  balanced and the top's capture registers clocked later, until flat timing
-  held the boundary skew; the pictures and congestion maps of the grade
+  build and the three that followed: release 1.0's pins, the engines' clocks
+  balanced, the top's capture registers clocked later and one port register
+  moved, until flat timing held the boundary skew and sign-off the port
+  registers; the pictures and congestion maps of the grade
   (``g1000_*.png``).
+* ``p14_g1000_release.rst``: release 1.1, the grade's release run with the
+  record flag on a clean checkout, and release 1.0's byte-for-byte
+  comparison on the same checkout.
 * ``handover.rst``: the congestion and restart-loop findings of all runs,
   gathered for the hand-over.

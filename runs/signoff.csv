@@ -29,6 +29,21 @@ lzms_engine-blockrep,setup_slack_ns,0.157991
 lzms_engine-blockrep,synth_cells,20085
 lzms_engine-blockrep,timed_endpoints,25124
 lzms_engine-blockrep,wire_length_um,278117
+lzms_engine-g1000,bench_burst_mbps,1291.3
+lzms_engine-g1000,bench_cycles,27896
+lzms_engine-g1000,bench_incompressible_mbps,3765.3
+lzms_engine-g1000,cell_area_um2,4141.64
+lzms_engine-g1000,core_area_um2,35998.2
+lzms_engine-g1000,die_area_um2,36839.6
+lzms_engine-g1000,excepted_endpoints,0
+lzms_engine-g1000,exceptions,2
+lzms_engine-g1000,hold_slack_ns,0.015128
+lzms_engine-g1000,period_ns,1
+lzms_engine-g1000,power_mw,115.337
+lzms_engine-g1000,setup_slack_ns,0.062502
+lzms_engine-g1000,synth_cells,20255
+lzms_engine-g1000,timed_endpoints,25104
+lzms_engine-g1000,wire_length_um,282726
 lzms_engine-margin,bench_burst_mbps,1098
 lzms_engine-margin,bench_cycles,27676
 lzms_engine-margin,bench_incompressible_mbps,3201.8
@@ -76,6 +91,22 @@ lzms_top-blockrep,setup_slack_ns,0.114862
 lzms_top-blockrep,synth_cells,11753
 lzms_top-blockrep,timed_endpoints,17125
 lzms_top-blockrep,wire_length_um,367226
+lzms_top-g1000,bench_burst_mbps,1291.3
+lzms_top-g1000,bench_cycles,27896
+lzms_top-g1000,bench_incompressible_mbps,3765.3
+lzms_top-g1000,cell_area_um2,3008.95
+lzms_top-g1000,core_area_um2,78670.6
+lzms_top-g1000,die_area_um2,238729
+lzms_top-g1000,excepted_endpoints,304
+lzms_top-g1000,exceptions,10
+lzms_top-g1000,hold_slack_ns,0.014692
+lzms_top-g1000,max_delays_ns,1
+lzms_top-g1000,period_ns,1
+lzms_top-g1000,power_mw,504.433
+lzms_top-g1000,setup_slack_ns,0.074035
+lzms_top-g1000,synth_cells,11801
+lzms_top-g1000,timed_endpoints,17117
+lzms_top-g1000,wire_length_um,386652
 lzms_top-margin,bench_burst_mbps,1098
 lzms_top-margin,bench_cycles,27676
 lzms_top-margin,bench_incompressible_mbps,3201.8

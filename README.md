@@ -133,23 +133,24 @@ at 850 MHz in release 1.0.
 | throughput, incompressible input, four engines, bench at 1.0 ns | at least 3,750 MB/s | 3,765.3 MB/s (bench, workload run) | P14 sign-off, `850a38f` |
 | engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.000 ns | at least 0 | +62.5 ps | P14 sign-off, `850a38f` |
 | engine hold slack, every corner | at least 0 | +15.1 ps (FF) | P14 sign-off, `850a38f` |
-| top setup slack at SS (engines by their views) | at least 0 | TOP_SETUP | P14 sign-off, `850a38f` |
-| top hold slack, every corner | at least 0 | TOP_HOLD | P14 sign-off, `850a38f` |
-| registers on the top's port paths | within 50 ps (5%) of their mean | TOP_PORT_SKEW | P14 sign-off, `850a38f` |
-| APB crossing and `rst_n` bound | 1.0 ns | TOP_MAX_DELAY | P14 sign-off, `850a38f` |
+| top setup slack at SS (engines by their views) | at least 0 | +74.0 ps | P14 sign-off, `850a38f` |
+| top hold slack, every corner | at least 0 | +14.7 ps (FF) | P14 sign-off, `850a38f` |
+| registers on the top's port paths | within 50 ps (5%) of their mean | 36.4 ps (`port_skew_ns`) | P14 sign-off, `850a38f` |
+| APB crossing and `rst_n` bound | 1.0 ns | 1.0 ns (`max_delays_ns`) | P14 sign-off, `850a38f` |
 | flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +51.1 ps (`func` SS), hold +15.1 ps (`func` FF), every net annotated | P14 flat timing, `850a38f` |
 | register skew across the engine boundaries, no derates | at most 51 ps either way | -43.3 to +34.1 ps into the engines, -40.6 to +23.2 ps out of them (SS and FF) | P14 flat timing, `850a38f` |
 | engine static IR drop per rail | 0.6% | VDD 0.454%, VSS 0.512% | P14 sign-off, `850a38f` |
-| top static IR drop per rail | 1.4% | TOP_IR | P14 sign-off, `850a38f` |
-| engine and top IR together | at most 2% | IR_SUM | P14 check-targets, `850a38f` |
-| power, workload at 1.0 GHz | recorded | engine 115.3 mW, top TOP_POWER (TT) | P14 sign-off, `850a38f` |
-| SLVT share of cells | at most 35% | engine 2.8%, top TOP_SLVT | P14 check-targets, `850a38f` |
+| top static IR drop per rail | 1.4% | VDD 0.887%, VSS 0.875% | P14 sign-off, `850a38f` |
+| engine and top IR together | at most 2% | VDD 1.341%, VSS 1.387% | P14 check-targets, `850a38f` |
+| power, workload at 1.0 GHz | recorded | engine 115.3 mW, top 504.4 mW (TT) | P14 sign-off, `850a38f` |
+| SLVT share of cells | at most 35% | engine 2.8%, top 3.1% | P14 check-targets, `850a38f` |
 | engine outline | release 1.0's, 46% within 0.5 points, at most 37,000 um2 | 162.216 x 227.102 um, 36,840 um2, 46.28% routed | P14 check-targets and sign-off, `850a38f` |
 | top outline | release 1.0's, channels at most 10 um, at most 240,000 um2 | 690.984 x 345.492 um, 238,729 um2, channels 9.960 to 10.000 um | P14 check-targets, `850a38f` |
 | pins | release 1.0's places, layers and order | 249 of 249 engine pins and 402 of 402 top pins on release 1.0's | P14 `g1000-pins` and `grade-pin-files`, `850a38f` |
 | engine cells (estimate 26,000) | ceiling 52,000 | 20,255 synthesized | P14 sign-off, `850a38f` |
-| coverage, all runs | 90% of lines and branches | engine 99.8% / 99.7%, top TOP_COVERAGE | P14 sign-off, `850a38f` |
-| mutants caught | sign-off's floor | engine 27 of 30 and 18 of 20, top TOP_MUTANTS | P14 sign-off, `850a38f` |
+| top's own cells (estimate 12,000) | ceiling 24,000 | 11,801 synthesized | P14 sign-off, `850a38f` |
+| coverage, all runs | 90% of lines and branches | engine 99.8% / 99.7%, top 99.9% / 99.8% | P14 sign-off, `850a38f` |
+| mutants caught | sign-off's floor | engine 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | P14 sign-off, `850a38f` |
 | routing | no router violations | both levels 0 | P14 build and sign-off, `850a38f` |
 | release 1.0 unchanged | its netlists, DEFs and GDS byte for byte as from `7d12c68` | 22 of 22 files the same (`make release-compare`); a changed DEF fails it | P14, `850a38f` |
 
@@ -216,7 +217,12 @@ and run records only.
 
 Signed off (SIGNOFF PASS): the engine `lzms_engine-g1000`.
 
-RELEASE_11_TOP
+Not signed off: the top `lzms_top-g1000` ends SIGNOFF OPEN (28 passed), open
+only on DRC rule M4.W.3, the `tool:` row that release 1.0's tops have too.
+Its 16,858 markers lie on the supply pins of the SRAM macros inside the
+engines, and `make g1000-drc-markers`, which stands in for the rule, placed
+every one of them on those pins. Every other check of the top passed,
+timing at 1.0 GHz included.
 
 The project's own checks passed on the grade: scan shift through all eight
 chains of the flat netlist, the four-state reset check, flat timing in `func`
@@ -268,8 +274,8 @@ an unconnected supply (shown on bad inputs), the floorplan check (and the
 check on a bad input), equivalence of the synthesized netlists with the RTL at
 both levels, and `signoff run --early` on the placed engine and on the top's
 netlist. Since the top is built against the engine's views, CI also routes the
-engine. A clean clone of commit `4813fde` took 21 minutes on this machine
-(`.ci/run` with an empty HOME, beside a top's sign-off run of P9).
+engine. A clean clone of commit `850a38f` took 21 minutes on this machine
+(`.ci/run` with an empty HOME, beside the release run P14).
 
 `make` (`make handoff`) builds the hand-off views of both levels of the base
 and of each revision (doc/integration.rst lists them). The whole sign-off is
@@ -302,7 +308,7 @@ The first builds the grade from RTL to GDS at both levels in `build/g1000`,
 runs `signoff` on `lzms_engine-g1000` and then on `lzms_top-g1000`, and the
 same own checks as the base's with the grade's limits, plus `g1000-pins`
 (every pin against release 1.0's, and a moved pin that must fail). It took
-TIME_P14 in P14. The second runs `make handoff` on clean copies (`git
+2 hours 14 minutes from a clean checkout in P14. The second runs `make handoff` on clean copies (`git
 archive`) of `7d12c68` and of HEAD side by side and compares release 1.0's
 22 netlists, DEFs and GDS byte for byte (`scripts/release_compare.py`);
 `make release-compare-fault` shows it failing on a changed DEF. It took about
