@@ -63,7 +63,7 @@ early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 
 # the continuous-integration run: see the README
-ci: model-test bench bench-revisions bench-g1000 eco-patch-fault coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
+ci: model-test bench bench-revisions bench-g1000 bench-g1000-revisions eco-patch-fault coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
 
 test: ci
 

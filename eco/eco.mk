@@ -4,6 +4,9 @@ ECO_REVISIONS := margin blockrep
 ECO_PATCHES ?= eco
 ECO_BUILD := $(BUILD_DIR)/eco
 ECO_TARGETS := $(addprefix eco-,$(ECO_REVISIONS))
+# A speed grade sets the core clock's period of the copy's design files, so
+# that the revision's bench runs at the grade's clock; release 1.0 leaves it.
+ECO_DESIGN_PERIOD_NS ?=
 
 # Only what the copy holds is removed, since other builds of a revision may
 # sit beside it.
@@ -28,5 +31,7 @@ $(ECO_TARGETS): eco-%:
 
 	$(PYTHON) model/gen_cases.py --revision $* --quiet --out $(ECO_BUILD)/$*/tests/cases
 	$(PYTHON) eco/relocate.py $(ECO_BUILD)/$*
+	$(if $(ECO_DESIGN_PERIOD_NS),for design in $(ECO_BUILD)/$*/design.json $(ECO_BUILD)/$*/designs/*.json; do \
+	  $(PYTHON) scripts/grade_design.py --period-ns $(ECO_DESIGN_PERIOD_NS) $$design $$design || exit 1; done)
 
 .PHONY: eco $(ECO_TARGETS)

@@ -22,6 +22,12 @@
 #                         sign-off runs and the own checks (make -j3 runs
 #                         them side by side)
 #   make handoff-g1000    the grade's hand-off views
+#   make signoff-g1000-REV  the revision REV (margin, blockrep) by ECO on the
+#                         grade's routed engine, both levels' sign-off runs
+#                         and the revision's own checks
+#   make signoff-g1000-revisions  both revisions, the tops' runs one at a time
+#   make handoff-g1000-REV  the revision's hand-off views
+#   make bench-g1000-revisions  each revision's engine bench at the grade's clock
 
 GRADES := g1000
 GRADE_PERIOD_PS_g1000 := 1000
@@ -44,7 +50,8 @@ grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD_DIR=$(BUILD_DIR)/$(1)
   TOP_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_top-$(1)/report.json \
   ENGINE_LIMITS=signoff/lzms_engine-$(1).limits.toml TOP_LIMITS=signoff/lzms_top-$(1).limits.toml \
   FLAT_REGISTER_SKEW_PS=$(GRADE_SKEW_PS_$(1)) \
-  ENGINE_PIN_FILE=flow/$(1)/lzms_engine.pins TOP_PIN_FILE=flow/$(1)/lzms_top.pins
+  ENGINE_PIN_FILE=flow/$(1)/lzms_engine.pins TOP_PIN_FILE=flow/$(1)/lzms_top.pins \
+  ECO_DESIGN_PERIOD_NS=$(GRADE_PERIOD_NS_$(1)) SIGNOFF_GRADE=-$(1) REVISION_GRADE_CHECKS='pins pins-fault'
 
 define grade_rules
 # the grade's settings and design descriptions, rewritten only when their
@@ -101,6 +108,57 @@ signoff-$(1): signoff-own-$(1) signoff-targets-$(1)
 endef
 
 $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+
+# The revisions on a grade: release 1.0's ECO scripts and patches on the
+# grade's routed engine (flow/eco.mk, eco/), in $(BUILD_DIR)/GRADE/eco/REV.
+# $(1) grade, $(2) revision
+define grade_revision_rules
+handoff-$(1)-$(2): grade-sources-$(1)
+	$$(call grade_make,$(1)) eco-handoff-$(2)
+
+signoff-engine-$(1)-$(2): grade-sources-$(1)
+	$$(call grade_make,$(1)) eco-handoff-$(2)
+	$$(call grade_make,$(1)) eco-engine-equivalence-$(2)
+	$$(call signoff_level,lzms_engine-$(1)-$(2))
+
+signoff-top-$(1)-$(2): signoff-engine-$(1)-$(2) | $$(GRADE_TOP_BEFORE_$(1)_$(2))
+	$$(call signoff_level,lzms_top-$(1)-$(2))
+	$$(call grade_make,$(1)) -k CHECK_STAGE=routed checks-revision-$(2) \
+	  > $(SIGNOFF_VERDICTS)/own-$(1)-$(2).log 2>&1; echo "$$$$?" > $(SIGNOFF_VERDICTS)/own-$(1)-$(2).status
+	tail -14 $(SIGNOFF_VERDICTS)/own-$(1)-$(2).log
+
+signoff-$(1)-$(2): signoff-top-$(1)-$(2)
+	@status=0; for part in lzms_engine-$(1)-$(2) lzms_top-$(1)-$(2) own-$(1)-$(2); do \
+	  code=$$$$(cat $(SIGNOFF_VERDICTS)/$$$$part.status); echo "$$$$part: exit $$$$code"; \
+	  [ "$$$$code" = 0 ] || status=1; done; \
+	grep -h '^SIGNOFF' $(SIGNOFF_VERDICTS)/lzms_engine-$(1)-$(2).log $(SIGNOFF_VERDICTS)/lzms_top-$(1)-$(2).log; exit $$$$status
+
+.PHONY: handoff-$(1)-$(2) signoff-engine-$(1)-$(2) signoff-top-$(1)-$(2) signoff-$(1)-$(2)
+endef
+
+# The tops' runs go one at a time: two side by side ran the machine out of
+# memory in their DRC.
+ifneq ($(filter signoff-g1000-revisions,$(MAKECMDGOALS)),)
+GRADE_TOP_BEFORE_g1000_blockrep := signoff-top-g1000-margin
+endif
+
+$(foreach grade,$(GRADES),$(foreach revision,$(REVISIONS),$(eval $(call grade_revision_rules,$(grade),$(revision)))))
+
+# $(1) grade
+define grade_revisions
+signoff-$(1)-revisions: $(addprefix signoff-$(1)-,$(REVISIONS))
+
+bench-$(1)-revisions: grade-sources-$(1)
+	for revision in $(REVISIONS); do \
+	  $$(call grade_make,$(1)) eco-$$$$revision || exit 1; \
+	  $(SIGNOFF) run signoff/lzms_engine-$(1)-$$$$revision.toml --only lock,design,bench \
+	    --out $(BUILD_DIR)/signoff/lzms_engine-$(1)-$$$$revision.bench || exit 1; \
+	done
+
+.PHONY: signoff-$(1)-revisions bench-$(1)-revisions
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_revisions,$(grade))))
 
 endif
 

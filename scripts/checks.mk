@@ -315,8 +315,13 @@ checks-faults: scan-shift-fault xcheck-fault flat-timing-fault check-targets-fau
 # to $(BUILD_DIR)/eco/REV/checks. The sub-make reads this file alone, without
 # the ECO rules, so that no layout stage of the revision can be started from it.
 CHECK_REVISIONS := margin blockrep
+# A speed grade adds the pins' check and its fault (REVISION_GRADE_CHECKS),
+# and its sign-off configurations carry the grade's name (SIGNOFF_GRADE,
+# as -g1000); release 1.0 leaves both empty.
+REVISION_GRADE_CHECKS ?=
+SIGNOFF_GRADE ?=
 REVISION_CHECKS := eco-chains scan-shift xcheck flat-timing check-targets drc-markers frozen-macros frozen-top \
-  eco-chains-fault frozen-macros-fault frozen-top-fault
+  eco-chains-fault frozen-macros-fault frozen-top-fault $(REVISION_GRADE_CHECKS)
 BASE_ENGINE := $(BUILD_DIR)/lzms_engine
 
 # $(1) revision
@@ -324,8 +329,8 @@ revision_make = $(MAKE) --no-print-directory -f $(CHECKS_MK_DIR)/checks.mk SHELL
   ENGINE=$(BUILD_DIR)/eco/$(1)/lzms_engine CHECKS=$(BUILD_DIR)/eco/$(1)/checks \
   ENGINE_JSON=$(BUILD_DIR)/eco/$(1)/designs/lzms_engine.json TOP_JSON=$(BUILD_DIR)/eco/$(1)/design.json \
   CHECK_CHAINS=$(BUILD_DIR)/eco/$(1)/checks/routed/scan_chains.rpt \
-  ENGINE_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/lzms_engine-$(1)/report.json \
-  TOP_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/lzms_top-$(1)/report.json
+  ENGINE_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/lzms_engine$(SIGNOFF_GRADE)-$(1)/report.json \
+  TOP_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/lzms_top$(SIGNOFF_GRADE)-$(1)/report.json
 
 # one check on a revision, as CHECK-REV (scan-shift-blockrep)
 revision_of = $(lastword $(subst -, ,$(1)))
@@ -335,7 +340,7 @@ $(REVISION_TARGETS):
 	$(call revision_make,$(call revision_of,$@)) $(patsubst %-$(call revision_of,$@),%,$@)
 
 # every check on a revision, each with its own log, and a line for each
-REVISION_VERDICTS := '^(FAIL |(eco_chains|scan_shift|xcheck|flat_timing|check_targets|drc_markers|frozen_macros|frozen_top): )'
+REVISION_VERDICTS := '^(FAIL |(eco_chains|scan_shift|xcheck|flat_timing|check_targets|drc_markers|frozen_macros|frozen_top|pins): )'
 
 $(addprefix checks-revision-,$(CHECK_REVISIONS)): checks-revision-%:
 	@mkdir -p $(BUILD_DIR)/eco/$*/checks/logs
