@@ -259,3 +259,32 @@ check, as the revision's testbench patch was not yet in ``eco/blockrep``.
 With the draft testbench patch in its place, ``blockrep`` passed all twelve,
 and with ``eco/blockrep/tb.patch`` it does. Synthesized with
 the project's synthesis, both patches give the figures of the table above.
+
+Revisions on speed grade g1000
+------------------------------
+
+The grade ``g1000`` (Rajkot-LZMS specification, Speed grade g1000) takes both
+revisions by the same ECO, applied to the grade's routed engine of release 1.1
+rather than to release 1.0's. The patches in ``eco/``, the patch finder and
+the ECO scripts are shared by both grades. The grade's sub-make builds each
+revision in ``build/g1000/eco/REV``, so that:
+
+- the revision's RTL copy is the same patched copy, and only its design files
+  carry the grade's period of 1.0 ns (``ECO_DESIGN_PERIOD_NS``), so the bench
+  runs at 1.0 GHz;
+- the revision's netlist is synthesized at 1,000 ps, and the patch finder
+  matches it against the grade's routed netlist, which synthesis at 1,000 ps
+  made, so its patch points are found again rather than reused;
+- the ECO steps (placement of the new cells by their loads and drivers, new
+  flops joined to the nearest flop's leaf and chain, setup repair by SLVT
+  twins on the paths through the new cells, hold buffers ahead of their ends,
+  incremental routing) run on the grade's database with the grade's merged
+  settings, whose setup and hold margins are release 1.0's;
+- the top keeps the grade's routed top and takes the revision's engine views,
+  and each sign-off configuration includes the grade's locked limits.
+
+The disturbance limits are the requirements' (150 cells added and 300 moved
+at each level), and the ECO stops with an error above them. The first ECO run
+at 1.0 GHz is recorded in run P15 of the run table. Anything the grade needs
+that release 1.0 does not (a repair step, a placement rule, another patch
+point) goes into the grade's settings with release 1.0's default.
