@@ -163,55 +163,69 @@ $(foreach grade,$(GRADES),$(eval $(call grade_revisions,$(grade))))
 endif
 
 # ---------------------------------------------------------------------------
-# Release 1.0 stays as it was: 'make handoff' on clean copies (git archive) of
-# the reference commit and of HEAD, side by side, then every netlist, DEF and
-# GDS of release 1.0 compared byte for byte (scripts/release_compare.py).
-# Uncommitted changes are not in either copy.
+# Releases 1.0 and 1.1 stay as they were: clean copies (git archive) of each
+# release's commit and of HEAD are built side by side, release 1.0 by 'make
+# handoff' and release 1.1 (the grade g1000) by 'make handoff-g1000', and
+# every netlist, DEF and GDS of each release is compared byte for byte
+# (scripts/release_compare.py). Uncommitted changes are not in any copy.
 RELEASE_REFERENCE ?= 7d12c68
+RELEASE_GRADE_REFERENCE ?= 850a38f
 RELEASE_COMPARE := $(BUILD_DIR)/release_compare
 RELEASE_COMPARE_THREADS ?= 4
 
-# $(1) side (reference, head), $(2) commit
+# $(1) side (reference, grade_reference, head), $(2) commit, $(3) targets
 define release_build
 	rm -rf $(RELEASE_COMPARE)/$(1) && mkdir -p $(RELEASE_COMPARE)/$(1)
 	git archive $(2) | tar -x -C $(RELEASE_COMPARE)/$(1)
-	MAKEFLAGS= $(MAKE) -C $(RELEASE_COMPARE)/$(1) handoff TOOL_THREADS=$(RELEASE_COMPARE_THREADS) \
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_COMPARE)/$(1) $(3) TOOL_THREADS=$(RELEASE_COMPARE_THREADS) \
 	  > $(RELEASE_COMPARE)/$(1).log 2>&1 || { tail -20 $(RELEASE_COMPARE)/$(1).log; exit 1; }
 endef
 
 release-compare-reference:
-	$(call release_build,reference,$(RELEASE_REFERENCE))
+	$(call release_build,reference,$(RELEASE_REFERENCE),handoff)
+
+release-compare-grade-reference:
+	$(call release_build,grade_reference,$(RELEASE_GRADE_REFERENCE),handoff-g1000)
 
 release-compare-head:
-	$(call release_build,head,HEAD)
+	$(call release_build,head,HEAD,handoff handoff-g1000)
 
-release-compare: release-compare-reference release-compare-head
+release-compare: release-compare-reference release-compare-grade-reference release-compare-head
 	$(MAKE) --no-print-directory release-compare-check
 
-# the comparison alone, on the two builds that are there
+# the comparisons alone, on the builds that are there
 release-compare-check:
+	@status=0; \
 	$(PYTHON) scripts/release_compare.py --reference $(RELEASE_COMPARE)/reference/build \
-	  --build $(RELEASE_COMPARE)/head/build > $(RELEASE_COMPARE)/compare.txt; \
-	  status=$$?; cat $(RELEASE_COMPARE)/compare.txt; exit $$status
+	  --build $(RELEASE_COMPARE)/head/build > $(RELEASE_COMPARE)/compare.txt || status=1; \
+	$(PYTHON) scripts/release_compare.py --release 1.1 --reference $(RELEASE_COMPARE)/grade_reference/build \
+	  --build $(RELEASE_COMPARE)/head/build > $(RELEASE_COMPARE)/compare_1.1.txt || status=1; \
+	cat $(RELEASE_COMPARE)/compare.txt $(RELEASE_COMPARE)/compare_1.1.txt; exit $$status
 
-# the comparison must fail on a copy of HEAD's outputs with one DEF changed
+# Each comparison must fail on a copy of HEAD's outputs with one DEF changed.
 RELEASE_CHANGED := $(RELEASE_COMPARE)/changed
-RELEASE_CHANGED_FILE := lzms_engine/results/6_final.def
 
-release-compare-fault:
+# $(1) release, $(2) reference side, $(3) the file changed
+define release_compare_fault
 	rm -rf $(RELEASE_CHANGED)
-	for file in $$($(PYTHON) scripts/release_compare.py --list); do \
+	for file in $$($(PYTHON) scripts/release_compare.py --release $(1) --list); do \
 	  mkdir -p $(RELEASE_CHANGED)/$$(dirname $$file); \
 	  ln -s $(abspath $(RELEASE_COMPARE)/head/build)/$$file $(RELEASE_CHANGED)/$$file; done
-	rm $(RELEASE_CHANGED)/$(RELEASE_CHANGED_FILE)
-	sed '1s/^/# one line added\n/' $(RELEASE_COMPARE)/head/build/$(RELEASE_CHANGED_FILE) > $(RELEASE_CHANGED)/$(RELEASE_CHANGED_FILE)
-	@if $(PYTHON) scripts/release_compare.py --reference $(RELEASE_COMPARE)/reference/build \
+	rm $(RELEASE_CHANGED)/$(3)
+	sed '1s/^/# one line added\n/' $(RELEASE_COMPARE)/head/build/$(3) > $(RELEASE_CHANGED)/$(3)
+	@if $(PYTHON) scripts/release_compare.py --release $(1) --reference $(RELEASE_COMPARE)/$(2)/build \
 	  --build $(RELEASE_CHANGED) > $(RELEASE_CHANGED)/compare.txt; then \
-	  cat $(RELEASE_CHANGED)/compare.txt; echo "release_compare passed a changed DEF"; exit 1; fi
-	@grep -F 'FAIL $(RELEASE_CHANGED_FILE): differs' $(RELEASE_CHANGED)/compare.txt
+	  cat $(RELEASE_CHANGED)/compare.txt; echo "release_compare passed a changed DEF of release $(1)"; exit 1; fi
+	@grep -F 'FAIL $(3): differs' $(RELEASE_CHANGED)/compare.txt
 	@tail -1 $(RELEASE_CHANGED)/compare.txt
+endef
 
-.PHONY: release-compare release-compare-check release-compare-reference release-compare-head release-compare-fault
+release-compare-fault:
+	$(call release_compare_fault,1.0,reference,lzms_engine/results/6_final.def)
+	$(call release_compare_fault,1.1,grade_reference,g1000/lzms_engine/results/6_final.def)
+
+.PHONY: release-compare release-compare-check release-compare-reference release-compare-grade-reference
+.PHONY: release-compare-head release-compare-fault
 
 # The grade's pin files against release 1.0's routed layouts of a build (by
 # default HEAD's, that release-compare made): they must still be its pins.

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Release 1.0's outputs of two builds, file by file, byte for byte.
+"""A release's outputs of two builds, file by file, byte for byte.
 
-    release_compare.py --reference BUILD_A --build BUILD_B
-    release_compare.py --list
+    release_compare.py [--release 1.1] --reference BUILD_A --build BUILD_B
+    release_compare.py [--release 1.1] --list
 
-Each build folder is one that 'make handoff' filled. The files compared are
-the netlists (synthesized and routed), DEFs and GDS of the base's engine and
-top and of each revision's engine and top. A file that is missing on either
-side, or differs, fails; the check passes only when every file is present on
-both sides and equal.
+For release 1.0 each build folder is one that 'make handoff' filled, and the
+files compared are the netlists (synthesized and routed), DEFs and GDS of the
+base's engine and top and of each revision's engine and top. Release 1.1 is
+the speed grade g1000's engine and top in the same folder's g1000/, which
+'make handoff-g1000' fills. A file that is missing on either side, or
+differs, fails; the check passes only when every file is present on both
+sides and equal.
 """
 
 import argparse
@@ -23,7 +25,9 @@ ENGINE_FILES = ("synth/synth.v", "results/6_final.v", "results/6_final.def", "re
 REVISION_TOP_FILES = ("results/6_final.v", "results/6_final.def", "results/6_final.gds")
 
 
-def release_files():
+def release_files(release="1.0"):
+    if release == "1.1":
+        return [f"g1000/{level}/{name}" for level in ("lzms_engine", "lzms_top") for name in ENGINE_FILES]
     files = [f"lzms_engine/{name}" for name in ENGINE_FILES]
     files += [f"lzms_top/{name}" for name in ENGINE_FILES]
     for revision in REVISIONS:
@@ -44,15 +48,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--reference", help="build folder of the reference commit")
     parser.add_argument("--build", help="build folder of the commit under test")
+    parser.add_argument("--release", choices=("1.0", "1.1"), default="1.0")
     parser.add_argument("--list", action="store_true", help="print the files compared, and compare nothing")
     args = parser.parse_args()
     if args.list:
-        print("\n".join(release_files()))
+        print("\n".join(release_files(args.release)))
         return 0
     if not (args.reference and args.build):
         parser.error("--reference and --build are both needed")
     failed = 0
-    files = release_files()
+    files = release_files(args.release)
     for name in files:
         sides = []
         for root in (args.reference, args.build):
@@ -72,9 +77,9 @@ def main():
             failed += 1
             print(f"FAIL {name}: differs ({ref_size} and {new_size} bytes)")
     if failed:
-        print(f"release_compare: FAIL ({failed} of {len(files)} files missing or different)")
+        print(f"release_compare: FAIL release {args.release} ({failed} of {len(files)} files missing or different)")
         return 1
-    print(f"release_compare: PASS ({len(files)} files byte for byte)")
+    print(f"release_compare: PASS release {args.release} ({len(files)} files byte for byte)")
     return 0
 
 
