@@ -70,6 +70,12 @@ P14      850a38f    engine,      sign-off      0 (+62.5)  0        +15.1    3 tr
                     ``g1000``    (release)                                  cleared
 P14      850a38f    top,         sign-off      0 (+74.0)  0        +14.7    4 tracks, 16,858   3,009
                     ``g1000``    (release)                                  cleared   M4.W.3
+P15      05b07db    engine,      ECO, routed   0 (+4.5)   0        not run  --        0        --
+                    ``g1000``
+                    ``margin``
+P15      7d96319    engine,      sign-off      0 (+62.5)  0        +11.9    --        0        4,144
+                    ``g1000``    (workspace)
+                    ``blockrep``
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
@@ -94,6 +100,9 @@ P14      20,255       11,801
 
 Records:
 
+* ``p15_g1000_revisions.rst``: the first ECO runs of both revisions on the
+  grade ``g1000`` at 1.0 GHz, the first sign-off runs of the grade's revisions
+  and the release comparison with release 1.1's files.
 * ``p1_trial_placement.rst``: the first synthesis and placement of both levels
   from the full RTL.
 * ``p2_first_full_pass.rst``: the first clock trees, routing and whole engine

@@ -4,7 +4,7 @@
 # and write only under $(BUILD_DIR)/checks.
 
 CHECKS_MK_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-ifndef ENGINE_CFG
+ifndef PROJECT_ROOT
 include $(CHECKS_MK_DIR)/../flow/flow.mk
 endif
 ifndef CHECKS_TOOLS_MK

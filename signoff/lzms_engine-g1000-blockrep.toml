@@ -26,8 +26,8 @@ gds = "build/g1000/eco/blockrep/lzms_engine/results/6_final.gds"
 [frozen]
 start = "build/g1000/lzms_engine/results/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-# the revision's five new flops join existing leaves of the tree
 except = ["ctrl_word_q[2]*", "u_input.g_entry[*].line[138]*"]
+reason = "the revision's five new registers hang on existing leaves of the grade's tree (a leaf of clk, and each queue entry's gated leaf), which the ECO does not change otherwise"
 
 # the requirements' disturbance limit of an ECO
 [[goal]]
