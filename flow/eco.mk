@@ -60,7 +60,7 @@ $$(ECO_$(1))/synth/eco_patch.tcl: $$(ECO_$(1))/stamps/eco_patch.sha
 
 # the layout ECO on the base's routed database, at the slow and fast corners
 $$(ECO_$(1))/stamps/6_final.sha: $$(ECO_$(1))/synth/eco_patch.tcl FORCE
-	$$(call content_stamp,$$@,$$< $(ENGINE_ECO_BASE)/results/6_final.odb $(ENGINE_ECO_BASE)/results/6_final_SS.spef $(ENGINE_ECO_SCRIPTS) $(PROJECT_ROOT)/eco/$(1)/eco.tcl,$(ENGINE_CFG),grid scan cts repair route,$(ENGINE_CORNER_VIEWS) $(ENGINE_ECO_CELL_LIMIT) $(ENGINE_ECO_MOVE_LIMIT) $(ENGINE_ECO_HOLD_BUFFER) $(ENGINE_ECO_HOLD_ALLOWANCE))
+	$$(call content_stamp,$$@,$$< $(ENGINE_ECO_BASE)/results/6_final.odb $(ENGINE_ECO_BASE)/results/6_final_SS.spef $(ENGINE_ECO_SCRIPTS) $(PROJECT_ROOT)/eco/$(1)/eco.tcl,$(ENGINE_CFG),grid scan cts repair route eco,$(ENGINE_CORNER_VIEWS) $(ENGINE_ECO_CELL_LIMIT) $(ENGINE_ECO_MOVE_LIMIT) $(ENGINE_ECO_HOLD_BUFFER) $(ENGINE_ECO_HOLD_ALLOWANCE))
 
 $$(ECO_$(1))/results/6_final.odb: $$(ECO_$(1))/stamps/6_final.sha
 	$$(call run_layout,$(PROJECT_ROOT)/eco/$(1)/eco.tcl,$$(ECO_$(1))/logs/6_eco.log,$$(ECO_ENV_$(1)) \
@@ -166,6 +166,35 @@ eco-patch-fault: $(ENGINE_ECO_PATCHER) $(PROJECT_ROOT)/tests/eco/base.v $(PROJEC
 	grep "eco_patch: FAIL" $(ENGINE_ECO_FAULT)/bad.log
 
 .PHONY: eco-patch-fault
+
+# The ECO's own repair and closing checks, each seen to fail once on the
+# grade's or release's routed engine with a setting it cannot meet, in a
+# scratch folder of its own: margin with a setup target far above its paths,
+# blockrep with a hold target it cannot reach in six buffers, and blockrep
+# with a setup margin above its extracted worst slack. The revisions' patches
+# come from make eco-engine-patch-REV.
+# $(1) case, $(2) revision, $(3) settings appended, $(4) hold allowance, $(5) the error it must stop on
+define eco_repair_fault
+	@rm -rf $(ENGINE_ECO_FAULT)/$(1) && mkdir -p $(ENGINE_ECO_FAULT)/$(1)/results $(ENGINE_ECO_FAULT)/$(1)/reports
+	@{ cat $(ENGINE_CFG); printf '$(3)'; } > $(ENGINE_ECO_FAULT)/$(1)/settings.cfg
+	@if $(call layout_env,$(ENGINE_ECO_FAULT)/$(1),lzms_engine,$(ENGINE_ECO_FAULT)/$(1)/settings.cfg,$(ECO_$(2))/synth/synth.v,$(ENGINE_SDC),$(ENGINE_MACRO_LEFS),$(ENGINE_MACRO_LIBS)) \
+	  FLOW_FAST_LIBS='$(FF_LIB_FILES) $(ENGINE_MACRO_LIBS)' FLOW_RCX_RULES=$(RCX_RULES) \
+	  ECO_BASE=$(ENGINE_ECO_BASE) ECO_PATCH=$(ECO_$(2))/synth/eco_patch.tcl \
+	  ECO_CELL_LIMIT=$(ENGINE_ECO_CELL_LIMIT) ECO_MOVE_LIMIT=$(ENGINE_ECO_MOVE_LIMIT) ECO_HOLD_BUFFER=$(ENGINE_ECO_HOLD_BUFFER) ECO_HOLD_ALLOWANCE=$(4) \
+	  FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) $(LAYOUT_RUN) $(PROJECT_ROOT)/eco/$(2)/eco.tcl > $(ENGINE_ECO_FAULT)/$(1)/eco.log 2>&1; then \
+	  echo "the $(2) ECO passed with the bad setting of case $(1)"; exit 1; fi
+	@grep -F '$(5)' $(ENGINE_ECO_FAULT)/$(1)/eco.log || { tail -20 $(ENGINE_ECO_FAULT)/$(1)/eco.log; \
+	  echo "the $(2) ECO failed case $(1), but not on: $(5)"; exit 1; }
+endef
+
+eco-repair-fault:
+	$(MAKE) --no-print-directory eco-margin eco-blockrep
+	$(MAKE) --no-print-directory eco-engine-patch-margin eco-engine-patch-blockrep
+	$(call eco_repair_fault,setup_target,margin,[eco]\nECO_SETUP_ALLOWANCE = 1000\n,$(ENGINE_ECO_HOLD_ALLOWANCE),under its target of 1010 ps)
+	$(call eco_repair_fault,hold_target,blockrep,,1000,under the target of 1010 ps)
+	$(call eco_repair_fault,setup_margin,blockrep,[repair]\nSETUP_MARGIN = 100\n,$(ENGINE_ECO_HOLD_ALLOWANCE),under the margin of 100 ps)
+
+.PHONY: eco-repair-fault
 
 # The top of a revision keeps the base's netlist, layout and parasitics. Its
 # GDS is the base's layout streamed with the revision's engine, and its

@@ -1,7 +1,18 @@
 # Shared steps of a functional ECO on the base's routed engine
 
 source [file dirname [info script]]/common.tcl
-read_settings $::env(FLOW_CONFIG) {grid scan cts repair route}
+read_settings $::env(FLOW_CONFIG) {grid scan cts repair route eco}
+# Rounds of the setup repair on the paths through the new cells: release 1.0's
+# 20 unless the settings' [eco] section names another count (a speed grade).
+if {![info exists cfg(ECO_SETUP_ROUNDS)]} {
+  set cfg(ECO_SETUP_ROUNDS) 20
+}
+# ps above the setup margin that the repair aims for, since the routed and
+# extracted paths come out slower than the estimate: release 1.0's 0 unless
+# the [eco] section names another
+if {![info exists cfg(ECO_SETUP_ALLOWANCE)]} {
+  set cfg(ECO_SETUP_ALLOWANCE) 0
+}
 
 # restart loop: the selector's decision, the repeat offsets and the issue stage
 set eco_loop_ends {u_selector.* u_issue.*}
@@ -286,9 +297,14 @@ proc eco_repair {cells} {
     dict set movable $name 1
   }
 
-  for {set round 0} {$round < 20} {incr round} {
+  set swapped {}
+  set setup_slack ""
+  set setup_target [expr {$::cfg(SETUP_MARGIN) + $::cfg(ECO_SETUP_ALLOWANCE)}]
+  for {set round 0} {1} {incr round} {
     set path [lindex [find_timing_paths -path_delay max -through $pins -group_path_count 1] 0]
-    if {$path eq "" || [get_property $path slack] >= $::cfg(SETUP_MARGIN)} break
+    if {$path eq ""} break
+    set setup_slack [get_property $path slack]
+    if {$setup_slack >= $setup_target || $round >= $::cfg(ECO_SETUP_ROUNDS)} break
     set candidates {}
     foreach point [get_property $path points] {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
@@ -302,6 +318,19 @@ proc eco_repair {cells} {
     lappend ::eco_repairs "setup: [get_full_name $cell] [get_property $cell ref_name] to ${stem}_ASAP7_75t_SL"
     replace_cell $cell ${stem}_ASAP7_75t_SL
     dict set movable [get_full_name $cell] 1
+    lappend swapped [get_full_name $cell]
+  }
+  # The repair must leave the paths through the new cells at its target; a
+  # repair that stops short (rounds spent, or no cell left to swap) fails the
+  # ECO here rather than in sign-off. eco_close checks the margin again once
+  # the wires are routed and extracted.
+  if {$setup_slack ne ""} {
+    lappend ::eco_repairs [format "setup: worst path through the new cells %.1f ps after %d swaps (target %s ps, rounds %s)" \
+      $setup_slack [llength $swapped] $setup_target $::cfg(ECO_SETUP_ROUNDS)]
+    if {$setup_slack < $setup_target} {
+      error [format "setup repair ended at %.1f ps on the paths through the new cells, under its target of %s ps" \
+        $setup_slack $setup_target]
+    }
   }
 
   # hold: ends that the new cells reach, and the new cells' own inputs
@@ -312,6 +341,14 @@ proc eco_repair {cells} {
   foreach path [find_timing_paths -path_delay min -to [get_cells $cells] -group_path_count 50 -endpoint_path_count 1] {
     lappend ends [get_property $path endpoint]
   }
+  # a cell of the base that the setup repair made faster can break hold on
+  # any of its loads, not only those behind the new cells
+  foreach name $swapped {
+    set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+    foreach path [find_timing_paths -path_delay min -through $outputs -group_path_count 50 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+  }
   # The new wires are estimated here, and a port's path to a new flop came
   # out 5 ps worse once routed and extracted (blockrep), so hold is repaired
   # to the margin and that allowance.
@@ -321,15 +358,24 @@ proc eco_repair {cells} {
   foreach end [lsort -unique $ends] {
     set cell [get_cells -quiet -of_objects $end]
     if {$cell eq ""} continue
-    for {set step 0} {$step < 6} {incr step} {
+    for {set step 0} {1} {incr step} {
       set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
-      if {$slack >= $target} break
+      if {$slack >= $target || $step >= 6} break
       set name eco_hold_[incr added]
       lassign [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation] x y
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $end \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $name -net_name ${name}_net
       lappend ::eco_repairs [format "hold: a buffer ahead of %s (%.1f ps)" [get_full_name $end] $slack]
+    }
+    # each end that needed a buffer reports the slack it reached, and one
+    # left under the target fails the ECO
+    if {$step > 0} {
+      lappend ::eco_repairs [format "hold: %s reached %.1f ps (target %s ps)" [get_full_name $end] $slack $target]
+      if {$slack < $target} {
+        error [format "hold repair left %s at %.1f ps after %d buffers, under the target of %s ps" \
+          [get_full_name $end] $slack $step $target]
+      }
     }
   }
   # the tool may number the buffers' names
@@ -338,7 +384,7 @@ proc eco_repair {cells} {
       dict set movable [$inst getName] 1
     }
   }
-  if {[llength $::eco_repairs]} {
+  if {[llength $swapped] || $added} {
     eco_legalize $movable
   }
 }
@@ -462,6 +508,9 @@ proc eco_close {} {
   file delete $reports/eco_extracted.spef
   eco_report_loop $::eco_loop_report "after: revision, extracted after the ECO, SS" 10
   close $::eco_loop_report
+  # routed and extracted, the revision keeps the flow's setup margin
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "ECO: worst setup slack %.1f ps at SS, extracted (margin %s)" $worst $cfg(SETUP_MARGIN)]
 
   set limit $::env(ECO_CELL_LIMIT)
   if {[llength $added] > $limit || [llength $moved] > $::env(ECO_MOVE_LIMIT)} {
@@ -469,5 +518,9 @@ proc eco_close {} {
   }
   if {$violations} {
     error "the router left $violations violations, see $reports/eco_route_drc.rpt"
+  }
+  if {$worst < $cfg(SETUP_MARGIN)} {
+    error [format "the revision's worst setup slack is %.1f ps at SS once extracted, under the margin of %s ps" \
+      $worst $cfg(SETUP_MARGIN)]
   }
 }
