@@ -187,6 +187,64 @@ flat-timing-fault:
 	$(call flat_report_fault,skewed,the summary passed a register skew beyond its bound,register skew -74.9..17.0 ps)
 
 # ---------------------------------------------------------------------------
+# SRAM paths at SS with the macros slowed as the cells are (specification,
+# Speed grade g1000, SRAM paths): an analysis of the project's own, not a
+# sign-off check, on the routed levels. The cells' factor from TT to SS comes
+# from their Liberty, weighted by the routed engine's instances; the sessions
+# report each macro type's worst setup path with the SDC's late derate, with
+# the specification's 1.37 and with that factor. A negative slack here is a
+# finding for the hand-off, not a failure of the target.
+
+SRAM_DIR := $(CHECK_DIR)/sram_derate
+SRAM_SPEC_FACTOR := 1.37
+SRAM_FACTOR_FILE = $(SRAM_DIR)/factor.txt
+
+# $(1) report, $(2) Liberty, $(3) netlists, $(4) design, $(5) SPEF pairs, $(6) SDC, $(7) engine SDC, $(8) macros
+sram_env = SRAM_REPORT=$(1) SRAM_LIBS='$(2)' SRAM_NETLISTS='$(3)' SRAM_TOP=$(4) SRAM_SPEFS='$(5)' \
+  SRAM_SDC=$(6) SRAM_BLOCK_SDC='$(7)' SRAM_MACROS='$(8)' \
+  SRAM_DERATES="spec=$(SRAM_SPEC_FACTOR) cells=$$(awk '/^factor /{print $$2}' $(SRAM_FACTOR_FILE))"
+
+sram_engine_env = $(call sram_env,$(1),$(SS_LIB_FILES) $(ENGINE_MACRO_LIBS),$(CHECK_ENGINE_NETLIST),lzms_engine,- $(2),$(ENGINE_SDC),,$(ENGINE_MACROS))
+
+sram-derate: TOOL_THREADS := $(CHECK_THREADS)
+sram-derate:
+	@mkdir -p $(SRAM_DIR)
+	@rm -f $(SRAM_DIR)/*.rpt $(SRAM_DIR)/factor.txt
+	$(PYTHON) $(PROJECT_ROOT)/scripts/lib_factor.py --fast $(TT_LIB_FILES) --slow $(SS_LIB_FILES) \
+	  --netlist $(CHECK_ENGINE_NETLIST) --out $(SRAM_DIR)/factor.txt > $(SRAM_DIR)/factor.log 2>&1 \
+	  || { cat $(SRAM_DIR)/factor.log; exit 1; }
+	$(call run_flat_timing,$(PROJECT_ROOT)/scripts/sram_derate.tcl,$(SRAM_DIR)/engine.log,$(call sram_engine_env,$(SRAM_DIR)/engine.rpt,$(ENGINE)/results/6_final_SS.spef))
+	$(call run_flat_timing,$(PROJECT_ROOT)/scripts/sram_derate.tcl,$(SRAM_DIR)/top.log,$(call sram_env,$(SRAM_DIR)/top.rpt,$(SS_LIB_FILES) $(call macro_libs,$(TOP_MACROS)) $(ENGINE_VIEWS_DIR)/lzms_engine_SS.lib,$(CHECK_TOP_NETLIST),lzms_top,- $(TOP)/results/6_final_SS.spef,$(TOP_SDC),,$(TOP_MACROS)))
+	$(call run_flat_timing,$(PROJECT_ROOT)/scripts/sram_derate.tcl,$(SRAM_DIR)/flat.log,$(call sram_env,$(SRAM_DIR)/flat.rpt,$(SS_LIB_FILES) $(FLAT_MACRO_LIBS),$(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST),lzms_top,- $(TOP)/results/6_final_SS.spef $(foreach instance,$(FLAT_INSTANCES),$(instance) $(ENGINE)/results/6_final_SS.spef),$(TOP_SDC),$(ENGINE_SDC),$(ENGINE_MACROS) $(TOP_MACROS)))
+	@cat $(SRAM_DIR)/factor.txt $(SRAM_DIR)/engine.rpt $(SRAM_DIR)/top.rpt $(SRAM_DIR)/flat.rpt > $(SRAM_DIR)/summary.txt
+	@cat $(SRAM_DIR)/summary.txt
+
+# The analysis stops, leaving no report, on a macro type without an instance
+# and on a missing SPEF; the factor stops on a netlist without a timed cell.
+sram-derate-fault: TOOL_THREADS := $(CHECK_THREADS)
+sram-derate-fault: SRAM_FACTOR_FILE = $(FAULT_DIR)/sram_derate/factor.txt
+sram-derate-fault:
+	@mkdir -p $(FAULT_DIR)/sram_derate
+	@printf 'factor 1.4\n' > $(FAULT_DIR)/sram_derate/factor.txt
+	@rm -f $(FAULT_DIR)/sram_derate/*.rpt
+	@if $(call sram_engine_env,$(FAULT_DIR)/sram_derate/absent.rpt,$(ENGINE)/results/6_final_SS.spef) SRAM_MACROS=fakeram_absent \
+	  $(FLAT_TIMER_RUN) $(PROJECT_ROOT)/scripts/sram_derate.tcl > $(FAULT_DIR)/sram_derate/absent.out 2>&1; \
+	  then echo "sram derate ran with a macro type that has no instance"; exit 1; fi
+	grep "no instance of fakeram_absent" $(FAULT_DIR)/sram_derate/absent.out
+	@if $(call sram_engine_env,$(FAULT_DIR)/sram_derate/missing.rpt,$(FAULT_DIR)/sram_derate/missing.spef) \
+	  $(FLAT_TIMER_RUN) $(PROJECT_ROOT)/scripts/sram_derate.tcl > $(FAULT_DIR)/sram_derate/missing.out 2>&1; \
+	  then echo "sram derate ran without the engine's SPEF"; exit 1; fi
+	grep "cannot read $(FAULT_DIR)/sram_derate/missing.spef" $(FAULT_DIR)/sram_derate/missing.out
+	@test ! -e $(FAULT_DIR)/sram_derate/absent.rpt -a ! -e $(FAULT_DIR)/sram_derate/missing.rpt \
+	  || { echo "a failed session left a report"; exit 1; }
+	@if $(PYTHON) $(PROJECT_ROOT)/scripts/lib_factor.py --fast $(TT_LIB_FILES) --slow $(SS_LIB_FILES) --netlist $(ENGINE_SDC) \
+	  --out $(FAULT_DIR)/sram_derate/untimed.txt > $(FAULT_DIR)/sram_derate/untimed.out 2>&1; \
+	  then echo "the factor was weighted by a file without any timed cell"; exit 1; fi
+	grep "has a delay table at both corners" $(FAULT_DIR)/sram_derate/untimed.out
+
+.PHONY: sram-derate sram-derate-fault
+
+# ---------------------------------------------------------------------------
 # layout targets
 
 TARGET_LEFS := $(TECH_LEF) $(SC_LEFS) $(call macro_lefs,$(ENGINE_MACROS) $(TOP_MACROS)) $(ENGINE_LEF)
@@ -334,7 +392,9 @@ revision_make = $(MAKE) --no-print-directory -f $(CHECKS_MK_DIR)/checks.mk SHELL
 
 # one check on a revision, as CHECK-REV (scan-shift-blockrep)
 revision_of = $(lastword $(subst -, ,$(1)))
-REVISION_TARGETS := $(foreach check,$(REVISION_CHECKS),$(addprefix $(check)-,$(CHECK_REVISIONS)))
+# analyses that are no check of the revision's: run on their own
+REVISION_ANALYSES := sram-derate sram-derate-fault
+REVISION_TARGETS := $(foreach check,$(REVISION_CHECKS) $(REVISION_ANALYSES),$(addprefix $(check)-,$(CHECK_REVISIONS)))
 
 $(REVISION_TARGETS):
 	$(call revision_make,$(call revision_of,$@)) $(patsubst %-$(call revision_of,$@),%,$@)
