@@ -23,6 +23,15 @@ the first build at 1.0 GHz, looking for what fails at the shorter period. It
 added G1 to G13. The fixes are in the specification's Speed grade g1000
 section and in the grade's settings and checks.
 
+A review of the revisions' plan for the grade ``g1000`` read it against the
+revisions' specification, with the make files, the ECO scripts and the ECO
+reports of run P15, looking for what fails when an ECO meets a faster clock
+and another clock tree. It added E1 to E7. The fixes are in the ECO scripts,
+the grade's settings (``[eco]`` section) and the revision plan; E1 to E3 are
+closed by the ECO runs of run P16 and by ``make g1000-eco-repair-fault``,
+which shows each new check of the ECO failing once on a setting it cannot
+meet.
+
 ============ ============================================== ======== ============================================ ====================================
 id           failing case                                   severity fix, or reason for none                      covered by
 ============ ============================================== ======== ============================================ ====================================
@@ -189,4 +198,34 @@ G12          Release 1.0's top already overflowed 32        note     Each attemp
              more than release 1.0's.
 G13          ``scan_en`` is held by case analysis in both   note     Stated in the specification.                 not timed (as in release 1.0)
              modes, so its own switching is never timed.
+E1           ``margin``'s ECO ended under the flow's setup  high     The repair aims at the margin plus an        the grade's ``margin`` ECO in run
+             margin at 1.0 GHz (+4.5 ps once routed and              allowance and fails short of it, with its    P16 (+22.9 ps estimated, +18.3 ps
+             extracted, run P15) and did not fail: its               rounds a setting (``[eco]`` section:         extracted, 23 swaps)
+             repair met the margin in its estimate (+11.4            ``ECO_SETUP_ALLOWANCE``,
+             ps after release 1.0's 20 swaps), and the               ``ECO_SETUP_ROUNDS``; release 1.0's 0 and
+             routed path came out 7 ps slower.                       20, the grade's 10 and 60); the ECO fails
+                                                                     when the extracted design's worst setup
+                                                                     slack is under the margin.
+E2           Cells of the base that the setup repair swaps  medium   The hold step takes the ends behind each     the grade's ``margin`` ECO in run
+             to SLVT speed up every path through them, and           swapped cell's outputs too, and repairs them P16 (no end under the target);
+             their other loads were not checked for hold in          as the new cells' ends.                      sign-off's hold at FF
+             the ECO session.
+E3           The hold loop added its last buffer without    medium   Each repaired end reports the slack it       the grade's ``blockrep`` ECO in run
+             reporting the slack it reached, and did not             reached, and one left under the target (hold P16 (``ctrl_word_q[2]`` +16.4 ps of
+             fail on a target it could not reach in six              margin and the 5 ps allowance from release   15 after three buffers)
+             buffers.                                                1.0) fails the ECO.
+E4           The revision plan gives release 1.0's chain    medium   The plan states the grade's chains (1,344,   ``eco-chains`` and ``scan-shift`` in
+             lengths; at the grade four of ``blockrep``'s            1,347, 1,345 and 1,343 flops), which the     the grade's revision checks
+             new flops joined chain 1 and one chain 2.               ECO's chain report and the top's chain check
+                                                                     give.
+E5           The grade revisions' tops had no pending rows  high     Rows added, with their stand-ins             the grade revisions' own checks
+             for ``frozen`` (the top's layout equals                 ``g1000-frozen-top-REV`` and
+             ``frozen.start``) and M4.W.3, as release 1.0's          ``g1000-drc-markers-REV``.
+             revisions have.
+E6           Cells removed and resized have no limit of     note     The requirements limit added and moved       the ECO's change report
+             their own.                                              cells; both other counts are reported at
+                                                                     each level.
+E7           The patch's equivalence holds with the scan    note     Scan mode rests on the flat scan shift check ``scan-shift`` in the grade's
+             enable low and the registers free, as in                of the revision's chains.                    revision checks
+             release 1.0; scan mode is not proved.
 ============ ============================================== ======== ============================================ ====================================

@@ -288,3 +288,39 @@ at each level), and the ECO stops with an error above them. The first ECO run
 at 1.0 GHz is recorded in run P15 of the run table. Anything the grade needs
 that release 1.0 does not (a repair step, a placement rule, another patch
 point) goes into the grade's settings with release 1.0's default.
+
+The grade's own settings for the revisions are in the ``[eco]`` section of
+the grade's engine settings (``flow/g1000/lzms_engine.cfg``), which release
+1.0's settings do not have:
+
+- ``ECO_SETUP_ALLOWANCE = 10``: the setup repair aims 10 ps above the flow's
+  setup margin of 10 ps. In run P15 release 1.0's repair met the margin in its
+  estimate (+11.4 ps on ``margin``'s selector path after 20 swaps), and the
+  routed, extracted path came out at +4.5 ps. Release 1.0's default is 0.
+- ``ECO_SETUP_ROUNDS = 60``: the repair's rounds, one SLVT swap each. Release
+  1.0's default is 20.
+
+The ECO steps check their own results, in both grades:
+
+- the setup repair fails when it ends under its target (rounds spent, or no
+  cell on the path left to swap);
+- the hold step also takes the ends behind each cell of the base that the
+  setup repair swapped, since a faster cell can break hold on any load;
+- each end that needed a hold buffer reports the slack it reached, and one
+  still under the target after six buffers fails the ECO;
+- once routed and extracted, the revision's worst setup slack at SS must keep
+  the flow's setup margin, or the ECO fails.
+
+``make eco-repair-fault`` (``make g1000-eco-repair-fault`` for the grade)
+runs the ECO three times in a scratch folder with a setting it cannot meet
+(a setup target of 1,010 ps on ``margin``, a hold target of 1,010 ps on
+``blockrep``, and a setup margin of 100 ps on ``blockrep``) and needs each run
+to stop on its own error.
+
+Scan chains at the grade. The five new flops of ``blockrep`` join the chains
+of their nearest flops, which on the grade's placement are chain 1 (four
+flops) and chain 2 (one). The engine's chains grow from 1,344, 1,343, 1,344
+and 1,343 flops to 1,344, 1,347, 1,345 and 1,343 (run P15, and again in run
+P16), not release 1.0's 1,349 on chain 2 alone. The revision's chain report
+and the top's chain check (``eco-chains``, ``scan-shift``) take the lengths
+from the routed netlist, not from this plan.
