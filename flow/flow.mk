@@ -29,10 +29,10 @@ OPENROAD ?= openroad
 # $(5) further words (views, cell lists)
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) && \
+	@new=$(1).new.$$$$; { sha256sum $(2) && \
 	   awk -v sections=' $(4) ' '/^\[/ { keep = index(sections, " " substr($$0, 2, length($$0) - 2) " ") > 0; next } keep' $(3) && \
-	   printf '%s\n' '$(5)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+	   printf '%s\n' '$(5)'; } > $$new && \
+	if cmp -s $$new $(1); then rm -f $$new; else mv $$new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 # RTL files from a design description, or the folders until it exists

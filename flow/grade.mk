@@ -116,7 +116,7 @@ define grade_revision_rules
 handoff-$(1)-$(2): grade-sources-$(1)
 	$$(call grade_make,$(1)) eco-handoff-$(2)
 
-signoff-engine-$(1)-$(2): grade-sources-$(1)
+signoff-engine-$(1)-$(2): handoff-$(1)
 	$$(call grade_make,$(1)) eco-handoff-$(2)
 	$$(call grade_make,$(1)) eco-engine-equivalence-$(2)
 	$$(call signoff_level,lzms_engine-$(1)-$(2))
