@@ -76,6 +76,21 @@ P15      05b07db    engine,      ECO, routed   0 (+4.5)   0        not run  --  
 P15      7d96319    engine,      sign-off      0 (+62.5)  0        +11.9    --        0        4,144
                     ``g1000``    (workspace)
                     ``blockrep``
+P16      2355862    engine,      ECO, routed   0 (+18.3)  0        --       --        0        --
+                    ``g1000``    (attempt 1)
+                    ``margin``
+P16      2355862    engine,      sign-off      0 (+36.2)  0        +15.1    --        0        4,145
+                    ``g1000``    (release)
+                    ``margin``
+P16      2355862    engine,      sign-off      0 (+62.5)  0        +11.9    --        0        4,144
+                    ``g1000``    (release)
+                    ``blockrep``
+P16      2355862    top,         sign-off      0 (+74.0)  0        +14.7    --        16,858   3,009
+                    ``g1000``    (release)                                            M4.W.3
+                    ``margin``
+P16      2355862    top,         sign-off      0 (+74.0)  0        +14.7    --        16,858   3,009
+                    ``g1000``    (release)                                            M4.W.3
+                    ``blockrep``
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
@@ -100,6 +115,10 @@ P14      20,255       11,801
 
 Records:
 
+* ``p16_g1000_revisions_release.rst``: release 1.2, the release run of both
+  revisions on the grade ``g1000`` from a clean checkout, with the ECO's
+  repair target (attempt 1 of the closure), the ECO pictures at the grade,
+  the SRAM analysis at SS and the release comparison.
 * ``p15_g1000_revisions.rst``: the first ECO runs of both revisions on the
   grade ``g1000`` at 1.0 GHz, the first sign-off runs of the grade's revisions
   and the release comparison with release 1.1's files.

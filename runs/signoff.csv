@@ -44,6 +44,36 @@ lzms_engine-g1000,setup_slack_ns,0.062502
 lzms_engine-g1000,synth_cells,20255
 lzms_engine-g1000,timed_endpoints,25104
 lzms_engine-g1000,wire_length_um,282726
+lzms_engine-g1000-blockrep,bench_burst_mbps,1291.3
+lzms_engine-g1000-blockrep,bench_cycles,27896
+lzms_engine-g1000-blockrep,bench_incompressible_mbps,3765.3
+lzms_engine-g1000-blockrep,cell_area_um2,4144.1
+lzms_engine-g1000-blockrep,core_area_um2,35998.2
+lzms_engine-g1000-blockrep,die_area_um2,36839.6
+lzms_engine-g1000-blockrep,excepted_endpoints,0
+lzms_engine-g1000-blockrep,exceptions,2
+lzms_engine-g1000-blockrep,hold_slack_ns,0.011887
+lzms_engine-g1000-blockrep,period_ns,1
+lzms_engine-g1000-blockrep,power_mw,115.339
+lzms_engine-g1000-blockrep,setup_slack_ns,0.062507
+lzms_engine-g1000-blockrep,synth_cells,20234
+lzms_engine-g1000-blockrep,timed_endpoints,25124
+lzms_engine-g1000-blockrep,wire_length_um,282914
+lzms_engine-g1000-margin,bench_burst_mbps,1291.3
+lzms_engine-g1000-margin,bench_cycles,27896
+lzms_engine-g1000-margin,bench_incompressible_mbps,3765.3
+lzms_engine-g1000-margin,cell_area_um2,4145.01
+lzms_engine-g1000-margin,core_area_um2,35998.2
+lzms_engine-g1000-margin,die_area_um2,36839.6
+lzms_engine-g1000-margin,excepted_endpoints,0
+lzms_engine-g1000-margin,exceptions,2
+lzms_engine-g1000-margin,hold_slack_ns,0.015106
+lzms_engine-g1000-margin,period_ns,1
+lzms_engine-g1000-margin,power_mw,115.34
+lzms_engine-g1000-margin,setup_slack_ns,0.036228
+lzms_engine-g1000-margin,synth_cells,20324
+lzms_engine-g1000-margin,timed_endpoints,25104
+lzms_engine-g1000-margin,wire_length_um,282862
 lzms_engine-margin,bench_burst_mbps,1098
 lzms_engine-margin,bench_cycles,27676
 lzms_engine-margin,bench_incompressible_mbps,3201.8
@@ -107,6 +137,38 @@ lzms_top-g1000,setup_slack_ns,0.074035
 lzms_top-g1000,synth_cells,11801
 lzms_top-g1000,timed_endpoints,17117
 lzms_top-g1000,wire_length_um,386652
+lzms_top-g1000-blockrep,bench_burst_mbps,1291.3
+lzms_top-g1000-blockrep,bench_cycles,27896
+lzms_top-g1000-blockrep,bench_incompressible_mbps,3765.3
+lzms_top-g1000-blockrep,cell_area_um2,3008.95
+lzms_top-g1000-blockrep,core_area_um2,78670.6
+lzms_top-g1000-blockrep,die_area_um2,238729
+lzms_top-g1000-blockrep,excepted_endpoints,304
+lzms_top-g1000-blockrep,exceptions,10
+lzms_top-g1000-blockrep,hold_slack_ns,0.014692
+lzms_top-g1000-blockrep,max_delays_ns,1
+lzms_top-g1000-blockrep,period_ns,1
+lzms_top-g1000-blockrep,power_mw,504.441
+lzms_top-g1000-blockrep,setup_slack_ns,0.074035
+lzms_top-g1000-blockrep,synth_cells,11801
+lzms_top-g1000-blockrep,timed_endpoints,17125
+lzms_top-g1000-blockrep,wire_length_um,386652
+lzms_top-g1000-margin,bench_burst_mbps,1291.3
+lzms_top-g1000-margin,bench_cycles,27896
+lzms_top-g1000-margin,bench_incompressible_mbps,3765.3
+lzms_top-g1000-margin,cell_area_um2,3008.95
+lzms_top-g1000-margin,core_area_um2,78670.6
+lzms_top-g1000-margin,die_area_um2,238729
+lzms_top-g1000-margin,excepted_endpoints,304
+lzms_top-g1000-margin,exceptions,10
+lzms_top-g1000-margin,hold_slack_ns,0.014692
+lzms_top-g1000-margin,max_delays_ns,1
+lzms_top-g1000-margin,period_ns,1
+lzms_top-g1000-margin,power_mw,504.446
+lzms_top-g1000-margin,setup_slack_ns,0.074035
+lzms_top-g1000-margin,synth_cells,11801
+lzms_top-g1000-margin,timed_endpoints,17117
+lzms_top-g1000-margin,wire_length_um,386652
 lzms_top-margin,bench_burst_mbps,1098
 lzms_top-margin,bench_cycles,27676
 lzms_top-margin,bench_incompressible_mbps,3201.8
