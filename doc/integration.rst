@@ -149,6 +149,22 @@ bounded to 1,000 ps, and ``rst_n`` must still stay low for at least five
 ``make g1000-pins`` checks against the pin files taken from the base's routed
 layouts.
 
+The grade's revisions (release 1.2) are written by ``make
+handoff-g1000-REV`` for ``REV`` ``margin`` or ``blockrep``, in the places of
+release 1.0's revisions under ``build/g1000`` (``build/g1000/eco/REV/...``),
+with the same SDC and environment as the grade's base. As in release 1.0,
+each revision changes the engine alone: the top's netlist, DEF, SPEF and LEF
+are the grade's, and the top's GDS and timing views take the revision's
+engine. The revisions' pins and outlines are the grade's, and so release
+1.0's.
+
+SRAM paths at SS. The macros are timed from their typical views with the
+SDC's 10% late derate. If the window macros slowed at SS as the cells do (a
+factor of 1.457 here), the engine's read path from a window copy to
+``u_window.leading`` would miss 1.0 GHz by about 13 ps in the grade's base
+and in both of its revisions (README, Release 1.1 and Release 1.2). The
+analysis was not run on release 1.0 at 850 MHz.
+
 Open items
 ==========
 
@@ -166,6 +182,11 @@ are therefore not signed off; the engines of all three end SIGNOFF PASS.
   sign-off command stops that check. ``make frozen-top-REV`` stands in and
   holds the revision's top DEF and netlist to the base's, byte for byte.
 
+The grade's top (release 1.1, run P14) is open on the M4.W.3 row alone, and
+the tops of its two revisions (release 1.2, run P16) on the M4.W.3 and
+``frozen`` rows, with the same stand-ins (``g1000-drc-markers-REV``,
+``g1000-frozen-top-REV``); the grade's engines end SIGNOFF PASS.
+
 Figures that rest on the SRAM macros' typical-only timing views (every slack
-through a macro, power and IR drop) are estimates. The README's Release 1.0
-section gives the state of each level and revision.
+through a macro, power and IR drop) are estimates. The README's Release 1.0,
+1.1 and 1.2 sections give the state of each level and revision.

@@ -12,7 +12,9 @@ with 54 SRAM macros.
 ![lzms_top routed](runs/lzms_top_routed.png)
 
 Release 1.1 adds the speed grade `g1000`, the base at 1.0 GHz in the same
-outlines and pin places (see Speed grade `g1000` and Release 1.1 below).
+outlines and pin places, and release 1.2 both revisions on that grade, by ECO
+on its routed engine (see Speed grade `g1000`, Release 1.1 and Release 1.2
+below).
 Release 1.0 is run P9, `make signoff` with the record flag from a clean
 checkout of commit `5d55e36`, which built the base and both revisions at both
 levels to GDS and ran the sign-off of each (see Release 1.0 below). The engine of
@@ -125,19 +127,20 @@ constraints take from `LZMS_CLK_PERIOD_PS`, and in its layout settings
 outer engines hung one buffer higher in the top's clock tree, the top's
 registers that capture the engines' outputs clocked later by a buffer on their
 leaf nets, and one port register moved to a neighbouring leaf.
-`runs/p10_g1000_closure.rst` records how each was found. The revisions stay
-at 850 MHz in release 1.0.
+`runs/p10_g1000_closure.rst` records how each was found. Release 1.2 adds
+both revisions at 1.0 GHz, by the same ECO on the grade's routed engine (see
+Revisions on `g1000` and Release 1.2 below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, incompressible input, four engines, bench at 1.0 ns | at least 3,750 MB/s | 3,765.3 MB/s (bench, workload run) | P14 sign-off, `850a38f` |
-| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.000 ns | at least 0 | +62.5 ps | P14 sign-off, `850a38f` |
-| engine hold slack, every corner | at least 0 | +15.1 ps (FF) | P14 sign-off, `850a38f` |
-| top setup slack at SS (engines by their views) | at least 0 | +74.0 ps | P14 sign-off, `850a38f` |
-| top hold slack, every corner | at least 0 | +14.7 ps (FF) | P14 sign-off, `850a38f` |
+| engine setup slack, SS 0.63 V 100 C, 5% OCV, 1.000 ns | at least 0 | +62.5 ps, `u_issue.address_way1[0]` to `u_issue.read_candidate_near[1]` | P14 sign-off, `850a38f` (path: P16) |
+| engine hold slack, every corner | at least 0 | +15.1 ps (FF), `u_selector.mode[0]` to `u_extender.position[6]` (scan input) | P14 sign-off, `850a38f` (path: P16) |
+| top setup slack at SS (engines by their views) | at least 0 | +74.0 ps, port `raw_tvalid` to `u_staging.raw_tready` | P14 sign-off, `850a38f` (path: P16) |
+| top hold slack, every corner | at least 0 | +14.7 ps (FF), `u_collector.u_pair0_entry1.q[31]` to `u_collector.u_pair0_entry0.q[31]` (scan input) | P14 sign-off, `850a38f` (path: P16) |
 | registers on the top's port paths | within 50 ps (5%) of their mean | 36.4 ps (`port_skew_ns`) | P14 sign-off, `850a38f` |
 | APB crossing and `rst_n` bound | 1.0 ns | 1.0 ns (`max_delays_ns`) | P14 sign-off, `850a38f` |
-| flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +51.1 ps (`func` SS), hold +15.1 ps (`func` FF), every net annotated | P14 flat timing, `850a38f` |
+| flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +51.1 ps (`func` SS), port `raw_tvalid` to `u_staging.queue_count[1]`; hold +15.1 ps (`func` FF), `u_collector.u_pair0_entry1.q[31]` to `u_collector.u_pair0_entry0.q[31]` (scan input); every net annotated | P14 flat timing, `850a38f` (path: P16) |
 | register skew across the engine boundaries, no derates | at most 51 ps either way | -43.3 to +34.1 ps into the engines, -40.6 to +23.2 ps out of them (SS and FF) | P14 flat timing, `850a38f` |
 | engine static IR drop per rail | 0.6% | VDD 0.454%, VSS 0.512% | P14 sign-off, `850a38f` |
 | top static IR drop per rail | 1.4% | VDD 0.887%, VSS 0.875% | P14 sign-off, `850a38f` |
@@ -155,7 +158,45 @@ at 850 MHz in release 1.0.
 | release 1.0 unchanged | its netlists, DEFs and GDS byte for byte as from `7d12c68` | 22 of 22 files the same (`make release-compare`); a changed DEF fails it | P14, `850a38f` |
 
 As in release 1.0, figures through the SRAM macros rest on their typical-only
-timing views and are estimates.
+timing views and are estimates; the SRAM analysis of release 1.2 (below)
+measured how far.
+
+### Revisions on `g1000`
+
+The revisions `margin` and `blockrep` of the grade are release 1.0's
+revisions, with the same patches and ECO scripts, applied by ECO to the
+grade's routed engine of release 1.1 (`doc/revisions.rst`, Revisions on speed
+grade g1000). The grade's own ECO settings are a setup repair target 10 ps
+above the flow's margin, with up to 60 SLVT swaps (review finding E1). Every
+figure below comes from the release run P16 on a clean checkout of `2355862`
+(`runs/p16_g1000_revisions_release.rst`); where the two revisions share a
+figure it is given once.
+
+| target | limit | `margin` | `blockrep` | run, commit |
+|---|---|---|---|---|
+| throughput, incompressible input, four engines, bench at 1.0 ns | at least 3,750 MB/s | 3,765.3 MB/s | 3,765.3 MB/s | P16 sign-off, `2355862` |
+| ECO at the engine: cells added, removed, resized, moved | at most 150 added and 300 moved | 34, 3, 9, 0 | 13, 1, 0, 0 | P16 sign-off (`goals`, ECO report), `2355862` |
+| ECO at the top | at most 150 added and 300 moved | none: the grade's routed top, byte for byte | the same | P16 `g1000-frozen-top-REV`, `2355862` |
+| equivalence with the revised RTL | EQUIVALENT | routed against synthesized netlist EQUIVALENT; sign-off `equiv` and `rtl` passed at both levels | the same | P16 build and sign-off, `2355862` |
+| engine setup slack, SS, 5% OCV, 1.000 ns | at least 0 | +36.2 ps, `u_selector.window_score[7]` to `u_selector.commit[6]` | +62.5 ps, `u_issue.address_way1[0]` to `u_issue.read_candidate_near[1]` | P16 sign-off, `2355862` |
+| engine hold slack, every corner | at least 0 | +15.1 ps (FF), `u_selector.mode[0]` to `u_extender.position[6]` (scan input) | +11.9 ps (FF), port `ctrl_word[2]` to `ctrl_word_q[2]` | P16 sign-off, `2355862` |
+| top setup slack at SS (engines by their views) | at least 0 | +74.0 ps, port `raw_tvalid` to `u_staging.raw_tready` | +74.0 ps, the same path | P16 sign-off, `2355862` |
+| top hold slack, every corner | at least 0 | +14.7 ps (FF), `u_collector.u_pair0_entry1.q[31]` to `u_collector.u_pair0_entry0.q[31]` (scan input) | +14.7 ps (FF), the same path | P16 sign-off, `2355862` |
+| registers on the port paths | within 50 ps (5%) of their mean | engine 8.7 ps, top 36.4 ps | engine 8.7 ps, top 36.4 ps | P16 sign-off, `2355862` |
+| flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +25.2 ps (`func` SS), `u_engine0/u_selector.window_score[7]` to `u_engine0/u_selector.commit[6]`; hold +15.1 ps (`func` FF), `u_collector.u_pair0_entry1.q[31]` to `u_collector.u_pair0_entry0.q[31]` (scan input) | setup +51.3 ps (`func` SS), port `raw_tvalid` to `u_staging.queue_count[1]`; hold +15.1 ps (`func` FF), the same path as `margin`'s | P16 flat timing, `2355862` |
+| register skew across the engine boundaries, no derates | at most 51 ps either way | -43.3 to +34.1 ps into the engines, -40.6 to +23.2 ps out of them | -43.2 to +34.1 ps into the engines, -40.7 to +22.0 ps out of them | P16 flat timing, `2355862` |
+| engine static IR drop per rail | 0.6% | VDD 0.454%, VSS 0.512% | VDD 0.454%, VSS 0.512% | P16 sign-off, `2355862` |
+| top static IR drop per rail | 1.4% | VDD 0.887%, VSS 0.875% | VDD 0.887%, VSS 0.875% | P16 sign-off, `2355862` |
+| engine and top IR together | at most 2% | VDD 1.341%, VSS 1.387% | VDD 1.341%, VSS 1.387% | P16 check-targets, `2355862` |
+| power, workload at 1.0 GHz | recorded | engine 115.3 mW, top 504.4 mW (TT) | engine 115.3 mW, top 504.4 mW (TT) | P16 sign-off, `2355862` |
+| SLVT share of cells | at most 35% | engine 2.9%, top 3.1% | engine 2.8%, top 3.1% | P16 check-targets, `2355862` |
+| engine utilization in release 1.0's outline | 46% within 0.5 points | 46.29% routed, cell area 4,145.0 um2 | 46.28% routed, cell area 4,144.1 um2 | P16 check-targets and sign-off, `2355862` |
+| pins, outline, clock tree | frozen (`keep`) | `frozen` passed at the engine; the top's `frozen` is a `tool:` row, and `g1000-frozen-top-margin` and `g1000-pins` passed | `frozen` passed at the engine (its five new flops in the except list); the top's as for `margin`, and `g1000-frozen-top-blockrep` and `g1000-pins` passed | P16 sign-off and own checks, `2355862` |
+| scan chains, flat shift | every chain shifts | 8 chains, 25,150 flops (engine chains 1,344, 1,343, 1,344, 1,343) | 8 chains, 25,170 flops (engine chains 1,344, 1,347, 1,345, 1,343) | P16 `scan-shift`, `2355862` |
+| coverage, all runs | 90% of lines and branches | engine 99.8% / 99.7%, top 99.9% / 99.8% | engine 99.8% / 99.7%, top 99.9% / 99.8% | P16 sign-off, `2355862` |
+| mutants caught | sign-off's floor | engine 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | engine 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | P16 sign-off, `2355862` |
+| routing | no router violations | engine 0 after the ECO, top 0 | engine 0, top 0 | P16 ECO and sign-off, `2355862` |
+| releases 1.0 and 1.1 unchanged | their files byte for byte as from `7d12c68` and `850a38f` | 22 of 22 and 8 of 8 files the same; a changed DEF of each fails it | | P16 `release-compare`, `2355862` |
 
 ## Release 1.0
 
@@ -237,6 +278,71 @@ power, and the SRAMs' typical-only views, which at 1.0 GHz cover less of the
 difference to a slow-corner macro than at 850 MHz (specification, Speed grade
 g1000).
 
+SRAM paths at SS (measured in P16, on the grade's base, whose files are byte
+for byte release 1.1's). `make g1000-sram-derate CHECK_STAGE=routed`, an
+analysis of the project's own and not a sign-off check, timed each level in
+`func` at SS with the macros' late derate raised from the SDC's 1.10 to the
+cells' own slow-down from TT to SS. That factor, the SS to TT ratio of the
+cells' delay tables weighted by the routed engine's instances, is 1.457 (the
+specification estimated about 1.37). The worst path launched by each macro
+type, in ps:
+
+| level | macro | path | derate 1.10 | 1.37 | 1.457 |
+|---|---|---|---|---|---|
+| engine and flat | `fakeram_256x128` (window) | `u_window.u_copy2_bank1.u_macro/rd_out[106]` to `u_window.leading[45]` | +64.5 | +5.6 | **-13.4** |
+| engine and flat | `fakeregfile_128x64` (hash) | `u_hash.u_table3.u_macro/rdata_out[8]` to `u_hash.u_table0.u_macro/wdata_in[56]` | +283.7 | +224.8 | +205.7 |
+| top and flat | `fakeram_256x64` (staging, collector) | `u_collector.u_bank0.u_macro/rd_out[63]` to `u_collector.output_data[101]` | +309.6 | +250.7 | +231.7 |
+
+So a weakness of the hand-off: if the window macros slow at SS as the cells
+do, the engine's read path from the window copies to the leading-byte
+registers fails by about 13 ps at 1.0 GHz, at the engine and in flat timing;
+at the specification's 1.37 it keeps 5.6 ps. The paths into the macros do not
+change with their late derate. The sign-off constraints stay as they are.
+
+## Release 1.2
+
+Release 1.2 is both revisions, `margin` and `blockrep`, on the speed grade
+`g1000`, at commit `2355862`; every figure of the table Revisions on `g1000`
+above comes from its release run P16 (`make -j2 signoff-g1000-revisions
+SIGNOFF_FLAGS=--record` and `make -j3 release-compare` on a clean checkout,
+`runs/p16_g1000_revisions_release.rst`). The commits after `2355862` change
+documents and run records only.
+
+Signed off (SIGNOFF PASS): the engines `lzms_engine-g1000-margin` and
+`lzms_engine-g1000-blockrep`, at 1.0 GHz, each within the ECO's limits (34 and
+13 cells added, none moved) and equivalent with its revised RTL.
+
+Not signed off: the tops `lzms_top-g1000-margin` and `lzms_top-g1000-blockrep`
+end SIGNOFF OPEN (28 passed each), open only on the two `tool:` rows that
+release 1.0's revisions have too: DRC rule M4.W.3, whose 16,858 markers `make
+g1000-drc-markers-REV` placed on the supply pins of the engines' SRAM macros,
+and `frozen`, which the command refuses since each revision keeps the grade's
+routed top, which `make g1000-frozen-top-REV` showed byte for byte. Every
+other check of both tops passed.
+
+The project's own checks passed on both revisions: the revised engine's
+chains in the top's chains and their flat scan shift, the four-state reset
+check, flat timing in `func` and `shift` at SS and FF with the register skew
+held to 51 ps, check-targets, the DRC markers' check, the frozen macros and
+top, the pins against release 1.0's, and the fault run of each. Releases 1.0
+and 1.1 came out of the same checkout byte for byte, so they stand as signed
+off in P9 and P14.
+
+`margin` closed at 1.0 GHz with the first of the three attempts that the
+closure allowed: its ECO's setup repair aims 10 ps above the flow's margin,
+since at the first ECO run (P15) the routed path came out 7 ps slower than
+the repair's estimate. Its engine keeps +36.2 ps at sign-off and +25.2 ps in
+flat timing, on the selector's decision path (`u_selector.window_score[7]`
+to `u_selector.commit[6]`), against +62.5 and +51.1 ps for the base.
+
+Left out, as in releases 1.0 and 1.1: DRC on a sample of windows, LVS without
+devices, two compare points of the top's RTL check (`u_staging.accept_bytes[1]`
+and `[2]`) on random cycles, `shift` not searched beyond the chains, no glitch
+power, and the SRAMs' typical-only views. The SRAM analysis of section Release
+1.1 gives the same figures for both revisions (the window-macro path -13.3 ps
+for `margin` and -13.5 ps for `blockrep` at the cells' factor, +5.7 and +5.6 ps
+at 1.37), so the weakness listed there holds for release 1.2 as well.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -267,15 +373,15 @@ The test command, which CI runs, is
 
 It runs the model's tests, `signoff run --only lock,design,bench` and
 `--only coverage` on both levels, the same bench on each revision's patched
-copy of the sources and on the speed grade's configurations at 1.0 ns, the ECO patch finder on a bad input, mutants, the
+copy of the sources and on the speed grade's configurations at 1.0 ns (the base's and each grade revision's), the ECO patch finder on a bad input, mutants, the
 four-state reset check (and the check on a bad input), synthesis, floorplan,
 scan insertion and placement of the engine, which stop on an illegal macro or
 an unconnected supply (shown on bad inputs), the floorplan check (and the
 check on a bad input), equivalence of the synthesized netlists with the RTL at
 both levels, and `signoff run --early` on the placed engine and on the top's
 netlist. Since the top is built against the engine's views, CI also routes the
-engine. A clean clone of commit `850a38f` took 21 minutes on this machine
-(`.ci/run` with an empty HOME, beside the release run P14).
+engine. A clean clone of commit `2355862` took about 15 minutes on this
+machine (`.ci/run` with an empty HOME, beside the release run P16).
 
 `make` (`make handoff`) builds the hand-off views of both levels of the base
 and of each revision (doc/integration.rst lists them). The whole sign-off is
@@ -299,30 +405,54 @@ and logs go to `build/signoff/verdicts/`. Without `--record`,
 run P9, from a clean checkout), most of it the three tops' sign-off runs of
 about 115 minutes each.
 
-The speed grade has targets of its own:
+The speed grade has targets of its own. For the grade's revisions (release
+1.2) and the comparison of releases 1.0 and 1.1:
+
+    make -j2 signoff-g1000-revisions SIGNOFF_FLAGS=--record
+    make -j3 release-compare
+
+The first builds the grade's base, applies each revision by ECO to its routed
+engine (`build/g1000/eco/REV`), and runs the sign-off of each revision's
+engine, then of each revision's top (one at a time), and the revision's own
+checks with the grade's limits (`make g1000-checks-revision-REV`, which adds
+`pins`); it took 2 hours 30 minutes from a clean checkout in P16. `make
+signoff-g1000-REV` does one revision and `make
+handoff-g1000-REV` writes its views. The second now also builds release
+1.1's grade files from `850a38f` and from HEAD and compares them byte for
+byte. Two analyses of the project's own go beside them: `make
+g1000-sram-derate CHECK_STAGE=routed` (and `g1000-sram-derate-REV`) times
+the paths through each SRAM macro type at SS with the macros slowed as the
+cells are, and `make g1000-eco-repair-fault` runs the grade's ECO with
+settings it cannot meet, which must stop it (`make eco-repair-fault` is the
+same on release 1.0's engine; it has not been run).
+
+For the grade's base, the first command above was:
 
     make -j3 signoff-g1000 SIGNOFF_FLAGS=--record
-    make -j2 release-compare
 
-The first builds the grade from RTL to GDS at both levels in `build/g1000`,
+It builds the grade from RTL to GDS at both levels in `build/g1000`,
 runs `signoff` on `lzms_engine-g1000` and then on `lzms_top-g1000`, and the
 same own checks as the base's with the grade's limits, plus `g1000-pins`
 (every pin against release 1.0's, and a moved pin that must fail). It took
-2 hours 14 minutes from a clean checkout in P14. The second runs `make handoff` on clean copies (`git
-archive`) of `7d12c68` and of HEAD side by side and compares release 1.0's
-22 netlists, DEFs and GDS byte for byte (`scripts/release_compare.py`);
-`make release-compare-fault` shows it failing on a changed DEF. It took about
-25 minutes. `make g1000-TARGET` runs any flow or check target in the grade's
+2 hours 14 minutes from a clean checkout in P14. `make release-compare` runs
+`make handoff` on clean copies (`git archive`) of `7d12c68` and of HEAD and
+`make handoff-g1000` on copies of `850a38f` and of HEAD, side by side, and
+compares release 1.0's 22 netlists, DEFs and GDS and release 1.1's 8 byte for
+byte (`scripts/release_compare.py`); `make release-compare-fault` shows both
+comparisons failing on a changed DEF. It took about 25 minutes in P14 (release
+1.0's files alone) and about 20 in P16 (both releases, two threads a build). `make g1000-TARGET` runs any flow or check target in the grade's
 folder, and `make handoff-g1000` writes the grade's views.
 
 Where the sign-off command cannot judge an item, the row in `signoff/pending`
-says so with a reason that starts with `tool:`. There are six such rows, all
-at the top. The five of release 1.0 were tried again in P9, and the grade's
-in P14:
+says so with a reason that starts with `tool:`. There are ten such rows, all
+at the top. The five of release 1.0 were tried again in P9, the grade's in
+P14, and the four of the grade's revisions in P16 (with the sign-off command
+at version 1.6d), where each still failed as its row says:
 
-* DRC rule M4.W.3 of the base's top, of each revision's top and of the
-  grade's (`lzms_top`, `lzms_top-margin`, `lzms_top-blockrep`,
-  `lzms_top-g1000`). Its markers lie on the
+* DRC rule M4.W.3 of the base's top, of each revision's top, of the grade's
+  and of each grade revision's (`lzms_top`, `lzms_top-margin`,
+  `lzms_top-blockrep`, `lzms_top-g1000`, `lzms_top-g1000-margin`,
+  `lzms_top-g1000-blockrep`). Its markers lie on the
   supply pins of the SRAM macros within the engines: the engine's run takes
   those macros as black boxes and the top's run does not. `make drc-markers`
   (`drc-markers-REV`) stands in for that rule at the top: it passes only if
@@ -330,12 +460,15 @@ in P14:
   one of those macros, as placed in the engine and the engine in the top
   (`make drc-markers-fault` shows it failing on a marker in the logic strip,
   on one inside a macro but off its pins, and on reports without markers). In
-  P9 all 16,853 markers of the base's top lay on those pins, and so did all 16,853 of each revision's top.
-* `frozen` of each revision's top (`lzms_top-margin`, `lzms_top-blockrep`):
-  the revision keeps the base's routed top, so its final layout is its frozen
-  start, and the command stops the check ("frozen.start is the final layout
-  itself"). `make frozen-top-REV` stands in: it passes only if the
-  revision's top DEF and netlist are byte for byte the base's.
+  P9 all 16,853 markers of the base's top lay on those pins, and so did all
+  16,853 of each revision's top; in P16 all 16,858 of each grade revision's
+  top (`make g1000-drc-markers-REV`).
+* `frozen` of each revision's top (`lzms_top-margin`, `lzms_top-blockrep`,
+  `lzms_top-g1000-margin`, `lzms_top-g1000-blockrep`): the revision keeps the
+  base's routed top, so its final layout is its frozen start, and the command
+  stops the check ("frozen.start is the final layout itself"). `make
+  frozen-top-REV` (`g1000-frozen-top-REV` for the grade) stands in: it passes
+  only if the revision's top DEF and netlist are byte for byte the base's.
 
 The top's IR analysis takes the engine's LEF with its M6 supply straps in pieces
 (`flow/split_supply_pins.py`), because the analysis draws a block's current at
