@@ -40,6 +40,8 @@ module lzms_tb;
   localparam int RISE_LEAD = 16;
   localparam int STALL_LIMIT = 20000;
   localparam int APB_TIMEOUT = 400;
+  // An access ends after a few wait states, also when a core reset meets it
+  localparam int APB_WAIT_LIMIT = 16;
   localparam int ERROR_LIMIT = 8;
 
   // Ports
@@ -899,6 +901,9 @@ module lzms_tb;
     end
     apb_busy = 1'b0;
     apb_accesses++;
+    if (waited > APB_WAIT_LIMIT)
+      report_error($sformatf("APB access (pwrite %b) of 0x%03x took %0d access-phase cycles, more than %0d",
+                             write, address, waited, APB_WAIT_LIMIT));
   endtask
 
   // One access, judged by the interface's rules for its place against a core reset
@@ -1147,6 +1152,7 @@ module lzms_tb;
   initial begin
     logic [159:0] word;
     int index;
+    bit early_read;
     bit in_cut;
     bit beat_at_once;
     bit apb_at_once;
@@ -1213,6 +1219,18 @@ module lzms_tb;
         end
         KIND_CORE_RESET: begin
           release_raw();
+
+          // Before a long core reset, a read of ID whose access phase has begun as
+          // rst_n falls, so that its request meets the reset on its way into the
+          // core. It must still end after a few wait states.
+          early_read = !apb_busy && apb_presetn && word[7:0] >= 8'd128;
+          if (early_read) begin
+            fork
+              apb_checked(1'b0, ADDRESS_ID, '0, ID_VALUE, 1'b0, 1'b0, 1'b1);
+            join_none
+            wait (apb_psel && apb_penable);
+          end
+
           @(negedge clk);
           note_reset_edge();
           rst_n = 1'b0;
