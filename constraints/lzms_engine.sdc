@@ -24,8 +24,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test mode
 if {$mode eq "func"} {
-  # Functional mode: scan_en is low, as in use. Its paths are timed in shift
-  # mode alone.
+  # Functional mode: scan_en is low, as in use. Its switching is timed in
+  # neither mode, since shift mode holds it at 1: the test program leaves the
+  # settle time that the integration notes (Test) give after it changes.
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Shift mode: every flop takes its scan input and the clock gates are held open.

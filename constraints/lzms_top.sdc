@@ -31,7 +31,10 @@ set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
 # test modes
 if {$mode eq "func"} {
   # Functional mode: scan_en and scan_mode are low, as in use, so the reset
-  # synchronizer is in use. Their paths are timed in shift mode alone.
+  # synchronizer is in use. Their switching is timed in neither mode, since
+  # shift mode holds both at 1: the test program sets scan_mode before a test
+  # and leaves the settle time that the integration notes (Test) give after
+  # scan_en changes.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } else {

@@ -280,8 +280,8 @@ proc macro_clock_pins {pairs} {
 # What the repairs behind the tree see beyond the SDC: the scan enable free
 # of case analysis so that shift paths get hold repair, and more hold margin
 # at the macros' clock pins.
-# The scan enable's setup is left out: it switches only in shift, at 10 ns,
-# and timed at the functional period its tree would only grow.
+# The scan enable's setup is left out: the constraints time its switching in
+# neither mode, and timed at the functional period its tree would only grow.
 proc repair_constraints {} {
   global cfg
   unset_case_analysis [get_ports $cfg(FREE_PORTS)]
