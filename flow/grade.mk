@@ -45,7 +45,7 @@ grade_make = $(MAKE) --no-print-directory GRADE=$(1) BUILD_DIR=$(BUILD_DIR)/$(1)
   LZMS_CLK_PERIOD_PS=$(GRADE_PERIOD_PS_$(1)) \
   ENGINE_CFG=$(BUILD_DIR)/$(1)/settings/lzms_engine.cfg TOP_CFG=$(BUILD_DIR)/$(1)/settings/lzms_top.cfg \
   ENGINE_JSON=$(BUILD_DIR)/$(1)/designs/lzms_engine.json TOP_JSON=$(BUILD_DIR)/$(1)/design.json \
-  SIGNOFF_REPORTS=$(GRADE_SIGNOFF_REPORTS) \
+  SIGNOFF_REPORTS=$(GRADE_SIGNOFF_REPORTS) SIGNOFF_LOCK=$(SIGNOFF_LOCK) \
   ENGINE_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_engine-$(1)/report.json \
   TOP_SIGNOFF_REPORT=$(GRADE_SIGNOFF_REPORTS)/lzms_top-$(1)/report.json \
   ENGINE_LIMITS=signoff/lzms_engine-$(1).limits.toml TOP_LIMITS=signoff/lzms_top-$(1).limits.toml \
