@@ -185,6 +185,7 @@ flat-timing-fault:
 	$(call flat_report_fault,no_nominal,the summary passed a report without the clocks free of derates,no nominal line)
 	$(call flat_report_fault,no_gates,the summary passed a report without the clock-gate enables,no boundary gates lines)
 	$(call flat_report_fault,skewed,the summary passed a register skew beyond its bound,register skew -74.9..17.0 ps)
+	$(call flat_report_fault,no_scan_enable,the summary passed a shift session without scan_en's switching on the APB clock,no scan_enable apb_pclk line)
 
 # ---------------------------------------------------------------------------
 # SRAM paths at SS with the macros slowed as the cells are (specification,

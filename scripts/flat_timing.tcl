@@ -199,6 +199,58 @@ if {$::env(FLAT_PROPAGATED)} {
 }
 worst_paths $handle max setup 5
 worst_paths $handle min hold 5
+# The switching of scan_en, which the constraints hold at 1 in shift mode and
+# time in no mode. Free of case analysis, each path from the port to a scan
+# flop or clock gate launched and captured by one clock gives how long before
+# that clock's edge at its port scan_en must have settled: the period less the
+# slack and less the port's own arrival. The hold paths give how long after
+# the edge it must stay. The SDC's input delay on clk has a reference pin,
+# which can be neither replaced nor unset, so it stays, and apb_pclk's chain
+# gets a second input delay of 0.
+proc scan_enable_line {clock} {
+  set port [get_ports scan_en]
+  set period [get_property [get_clocks $clock] period]
+  set settle {}
+  set hold {}
+  set endpoints {}
+  foreach side {max min} {
+    foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 4] {
+      set launch [get_property $path startpoint_clock]
+      set capture [get_property $path endpoint_clock]
+      if {$launch eq "" || $capture eq ""} continue
+      if {[get_property $launch full_name] ne $clock || [get_property $capture full_name] ne $clock} continue
+      set start [get_property [lindex [get_property $path points] 0] arrival]
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {$side eq "max"} {
+        dict set endpoints $endpoint 1
+        set value [expr {$period - $slack - $start}]
+        if {$settle eq "" || $value > [lindex $settle 0]} {
+          set settle [list $value $endpoint]
+        }
+      } else {
+        set value [expr {$start - $slack}]
+        if {$hold eq "" || $value > [lindex $hold 0]} {
+          set hold [list $value $endpoint]
+        }
+      }
+    }
+  }
+  if {![dict size $endpoints] || $hold eq ""} {
+    error "flat timing: no path from scan_en to a $clock endpoint"
+  }
+  return [format "scan_enable %s endpoints %d settle %.1f %s hold %.1f %s" $clock [dict size $endpoints] \
+    [lindex $settle 0] [lindex $settle 1] [lindex $hold 0] [lindex $hold 1]]
+}
+
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock [get_clocks apb_pclk] -add_delay [get_ports scan_en]
+  foreach clock {clk apb_pclk} {
+    puts $handle [scan_enable_line $clock]
+  }
+}
+
 # The same arrivals without the OCV derates, last, since the session's timing
 # is not used after them: launch and capture then differ by the tree alone.
 if {$::env(FLAT_PROPAGATED)} {

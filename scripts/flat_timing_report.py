@@ -7,6 +7,8 @@ import sys
 
 BOUNDARY = re.compile(r"(boundary|nominal) (\S+) (in|out) (registers|gates) paths (\d+)"
                       r"(?: launch (\S+) (\S+) capture (\S+) (\S+) skew (\S+) (\S+))?")
+SCAN_ENABLE = re.compile(r"scan_enable (\S+) endpoints (\d+) settle (\S+) (\S+) hold (\S+) (\S+)")
+SCAN_CLOCKS = ("clk", "apb_pclk")
 LABELS = ("boundary", "nominal")
 KINDS = ("registers", "gates")
 # The port registers on both sides of an engine boundary are held to this clock
@@ -40,6 +42,13 @@ def read(path):
             label, instance, direction, kind, count = match.groups()[:5]
             values = tuple(float(value) for value in match.groups()[5:]) if match.group(6) else None
             found.setdefault(label, []).append((instance, direction, kind, int(count), values))
+        elif words[0] == "scan_enable":
+            match = SCAN_ENABLE.fullmatch(line)
+            if not match or match.group(1) not in SCAN_CLOCKS or not int(match.group(2)):
+                raise ValueError(f"{path}: unparsed line: {line}")
+            clock, count, settle, settle_end, hold, hold_end = match.groups()
+            found.setdefault("scan_enable", {})[clock] = (int(count), float(settle), settle_end,
+                                                          float(hold), hold_end)
         elif words[0] == "unannotated":
             found["unannotated"] = words[2:]
             if int(words[1]) != len(found["unannotated"]):
@@ -47,6 +56,9 @@ def read(path):
     missing = [key for key in ("mode", "setup", "hold", "unannotated") if key not in found]
     if found.get("clocks") == "propagated":
         missing += [key for key in LABELS if key not in found]
+    if found.get("mode") == "shift":
+        missing += [f"scan_enable {clock}" for clock in SCAN_CLOCKS
+                    if clock not in found.get("scan_enable", {})]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)} line")
 
@@ -113,6 +125,7 @@ def main():
     print(f"{'mode':<6} {'corner':<6} {'clocks':<10} {'setup wns':>9} {'tns':>9} {'worst':>8} "
           f"{'hold wns':>9} {'tns':>9} {'worst':>8} {'unannotated':>11}")
     unannotated = set()
+    scan_enable = []
     sessions = []
     boundaries = {label: [] for label in LABELS}
     for path in paths:
@@ -128,6 +141,8 @@ def main():
         if setup[0] < 0 or hold[0] < 0:
             failed.append(path)
         unannotated.update(report["unannotated"])
+        for clock, row in report.get("scan_enable", {}).items():
+            scan_enable.append((report["corner"], clock) + row)
         if report["unannotated"]:
             failed.append(path)
         if any(report.get(label) for label in LABELS):
@@ -158,6 +173,15 @@ def main():
     if sessions:
         print(f"Register skew without the derates is held to {bound:g} ps either way; "
               "the gate enables' skew is shown only.")
+
+    if scan_enable:
+        print("scan_en's switching (timed in no mode by the constraints): how long before an edge of the clock at\n"
+              "its port scan_en must have settled at every scan flop and clock gate of that clock, and how long\n"
+              "after the edge it must stay, with the OCV derates (shift mode, free of case analysis)")
+        print(f"{'corner':<6} {'clock':<9} {'endpoints':>9} {'settle':>8} {'hold':>8}  worst endpoints")
+        for corner, clock, count, settle, settle_end, hold, hold_end in scan_enable:
+            print(f"{corner:<6} {clock:<9} {count:>9} {settle:>8.1f} {hold:>8.1f}  {settle_end}, {hold_end}")
+        print("(ps)")
 
     if unannotated:
         shown = sorted(unannotated)
