@@ -163,11 +163,12 @@ $(foreach grade,$(GRADES),$(eval $(call grade_revisions,$(grade))))
 endif
 
 # ---------------------------------------------------------------------------
-# Releases 1.0 and 1.1 stay as they were: clean copies (git archive) of each
-# release's commit and of HEAD are built side by side, release 1.0 by 'make
-# handoff' and release 1.1 (the grade g1000) by 'make handoff-g1000', and
-# every netlist, DEF and GDS of each release is compared byte for byte
-# (scripts/release_compare.py). Uncommitted changes are not in any copy.
+# The engines of releases 1.0 and 1.1 stay as they were: clean copies (git
+# archive) of each release's commit and of HEAD are built side by side,
+# release 1.0 by 'make handoff' and release 1.1 (the grade g1000) by 'make
+# handoff-g1000', and every engine's netlists, DEF and GDS are compared byte
+# for byte (scripts/release_compare.py). The tops are new in release 1.3.
+# Uncommitted changes are not in any copy.
 RELEASE_REFERENCE ?= 7d12c68
 RELEASE_GRADE_REFERENCE ?= 850a38f
 RELEASE_COMPARE := $(BUILD_DIR)/release_compare

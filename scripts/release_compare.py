@@ -6,11 +6,12 @@
 
 For release 1.0 each build folder is one that 'make handoff' filled, and the
 files compared are the netlists (synthesized and routed), DEFs and GDS of the
-base's engine and top and of each revision's engine and top. Release 1.1 is
-the speed grade g1000's engine and top in the same folder's g1000/, which
-'make handoff-g1000' fills. A file that is missing on either side, or
-differs, fails; the check passes only when every file is present on both
-sides and equal.
+base's engine and of each revision's engine. Release 1.1 is the speed grade
+g1000's engine in the same folder's g1000/, which 'make handoff-g1000' fills.
+The tops are left out: release 1.3 gives every top a new layout for the APB
+slave's repair, and only the engines stay those of releases 1.0 and 1.1. A
+file that is missing on either side, or differs, fails; the check passes only
+when every file is present on both sides and equal.
 """
 
 import argparse
@@ -20,19 +21,14 @@ import sys
 
 REVISIONS = ("margin", "blockrep")
 ENGINE_FILES = ("synth/synth.v", "results/6_final.v", "results/6_final.def", "results/6_final.gds")
-# a revision's top keeps the base's netlist and layout; its GDS has the
-# revision's engine
-REVISION_TOP_FILES = ("results/6_final.v", "results/6_final.def", "results/6_final.gds")
 
 
 def release_files(release="1.0"):
     if release == "1.1":
-        return [f"g1000/{level}/{name}" for level in ("lzms_engine", "lzms_top") for name in ENGINE_FILES]
+        return [f"g1000/lzms_engine/{name}" for name in ENGINE_FILES]
     files = [f"lzms_engine/{name}" for name in ENGINE_FILES]
-    files += [f"lzms_top/{name}" for name in ENGINE_FILES]
     for revision in REVISIONS:
         files += [f"eco/{revision}/lzms_engine/{name}" for name in ENGINE_FILES]
-        files += [f"eco/{revision}/lzms_top/{name}" for name in REVISION_TOP_FILES]
     return files
 
 
