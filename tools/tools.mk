@@ -120,7 +120,8 @@ endef
 # $(1) file list, $(2) top, $(3) seed, $(4) log
 define run_simulation
 	@mkdir -p $(dir $(4))
-	$(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -40 $(4); exit 1; }
+	$(SIM_TOOL) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f $(1) --top $(2) --seed $(3) \
+	  > $(4) 2>&1 || { tail -40 $(4); exit 1; }
 endef
 
 # tool versions, for tools/README.rst
