@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/eco.mk
+include tests/apb_crossing/apb_crossing.mk
 
 LEVELS := lzms_engine lzms_top
 
@@ -63,7 +64,7 @@ early: engine-place engine-views top-synth
 	$(SIGNOFF) run signoff/lzms_top.toml --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/lzms_top.early
 
 # the continuous-integration run: see the README
-ci: model-test bench bench-revisions bench-g1000 bench-g1000-revisions eco-patch-fault coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
+ci: model-test bench apb-crossing bench-revisions bench-g1000 bench-g1000-revisions eco-patch-fault coverage mutants xcheck xcheck-fault engine-place-global engine-place engine-placement-checks-fault engine-check-floorplan engine-check-floorplan-fault engine-equivalence top-equivalence early
 
 test: ci
 
