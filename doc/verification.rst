@@ -105,13 +105,45 @@ at a wait-idle point the whole register reads 0.
 An APB access that starts at least 50 ns after ``rst_n`` falls and ends before
 it rises must end with ``apb_pslverr = 1`` and ``apb_prdata = 0``. The stimulus
 accesses inside a core reset wait for that point. An access closer to either
-edge may instead be carried out once, and a read then returns the reset value.
-The testbench adds a read of ENGINE_CTRL of its own to every core reset. It
-overlaps the fall of ``rst_n``, or the rise when the stimulus makes accesses
-inside the reset, because an access in flight as the reset falls may wait for
-its end. Had the refused write of the core_reset case taken effect, it would
+edge may instead be done before the reset reaches the core, or carried out
+once after it, and a read then returns the value from before the reset or the
+reset value. Before each core reset of at least 128 cycles the testbench
+starts a read of ID whose access phase has begun as ``rst_n`` falls, so that
+its request meets the reset on its way into the core, and it fails every
+access that takes more than 16 access-phase cycles. The testbench adds a read
+of ENGINE_CTRL of its own to every core reset. It overlaps the fall of
+``rst_n``, or the rise when the stimulus makes accesses inside the reset. Had
+the refused write of the core_reset case taken effect, it would
 show in the sequences after the reset and in the final read of ENGINE_CTRL,
 which the model expects at its reset value.
+
+APB crossing
+------------
+
+A directed test of the top, ``make apb-crossing`` (``tests/apb_crossing``, in
+``make ci``), sweeps single accesses across core resets with the streams
+idle. A read of ID, or a write of ENGINE_CTRL, has its access phase begin
+from 40 ns before to 40 ns after the fall of ``rst_n`` in steps of 0.25 ns,
+and a write of a fresh value to ENGINE_CTRL has its setup phase begin from
+60 ns before to 100 ns after the rise in steps of 0.125 ns, for resets of 5,
+6, 20, 130 and 3,000 cycles, with ``rst_n`` moving at five points within a
+``clk`` cycle and an APB reset every 64 cases. A final read of ENGINE_CTRL
+judges each write. The checks are the interface's rules:
+
+* every access ends within 13 wait states;
+* a read of ID returns the identity without ``apb_pslverr``, or 0 with it;
+* a write that ends with ``apb_pslverr = 1`` has no effect, and one that ends
+  without it holds its value unless the reset came after it;
+* a write that starts 5 or more ``clk`` cycles after ``rst_n`` rises, once the
+  core has left reset, is served without ``apb_pslverr``.
+
+It runs 14,415 cases (41,866 accesses) in about 8 seconds. The most wait
+states seen are 4 in normal use, 5 for the first access after an APB reset,
+13 for an access that a core reset meets, and 8 for one that starts next to a
+reset without being met by it. The same test on the APB slave as it was
+before the reset repair fails 2,156 checks (accesses of up to 358 wait
+states), and on a mutant that raises a new request while a refused one is
+still up it fails 24, where the testbench's runs above pass.
 
 Coverage
 ========

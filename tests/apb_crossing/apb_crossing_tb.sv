@@ -17,7 +17,8 @@ module apb_crossing_tb;
   localparam logic [31:0] ID_VALUE = 32'h4c5a_4d53;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
 
-  localparam int ACCESS_LIMIT = 16;
+  // at most 13 wait states, however long a core reset lasts (interface, Registers)
+  localparam int ACCESS_LIMIT = 14;
   localparam int HANG_LIMIT = 2000;
   // the core leaves reset at the fourth clk edge after rst_n rises
   localparam int SERVED_AFTER_CYCLES = 5;
