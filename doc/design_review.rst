@@ -53,8 +53,9 @@ DR4          The kit's RAM models OR writes into the old    high     The project
 DR5          The engine core has no room for taps, hold     high     ``COMPARE_BYTES`` is chosen first and the    utilization by the floorplan check
              buffers and growth: 46.9% to 49.5% at the               outline is set at RTL freeze from the        at placement and on the routed
              plan's outline.                                         routed cell area.                            engine
-DR6          One ``raw_tready`` for four engines: whole     medium   The interface asks the source to move to     ``workload`` (3,187 MB/s goal) and
-             128 KB blocks per engine give 0.81 GB/s.                another engine at least every 2 KB.          ``bursts`` (lower figure recorded)
+DR6          One ``raw_tready`` for four engines: whole     medium   The interface asks the source to serve the   ``workload`` (3,187 MB/s goal) and
+             128 KB blocks per engine give 0.81 GB/s.                engines round robin, in equal turns of at    ``bursts`` (lower figure recorded)
+                                                                     most 2 KB.
 DR7          Repeat offsets go out of step when a block     medium   Each sequence carries its plain offset and   model test of a frame with a raw
              is sent Raw or RLE.                                     the interface gives the re-coding rule.      block; the bench checks OFF of
                                                                                                                   every sequence

@@ -128,8 +128,9 @@ can be well after ``raw_*`` accepted the block. ENGINE_CTRL is one register
 for all four engines, so firmware changes it only while STATUS bits 3:0 are all
 0 (Rajkot-LZMS interface, ENGINE_CTRL changes). A source that
 sends whole 128 KB blocks one engine at a time gets about one engine's rate,
-since all engines share ``raw_tready``; turning between engines at least every
-2 KB gives the full 3,187 MB/s. After a core reset, ENGINE_CTRL is 0x00000001
+since all engines share ``raw_tready``. Serving the engines round robin, each
+the same number of beats in a turn (at most 128, 2 KB), gives the full 3,187
+MB/s. After a core reset, ENGINE_CTRL is 0x00000001
 again: firmware that uses bit 1 or, in ``blockrep``, bit 2 writes it before
 the source sends again.
 

@@ -78,9 +78,11 @@ decodable.
 
 **Rotation.** ``raw_*`` has one ``raw_tready`` for all engines, and each engine
 has a 2 KB staging buffer. A full buffer holds up every engine. To reach
-3,187 MB/s the source must move to another engine at least every 2 KB (128
-beats). With whole 128 KB blocks sent one engine at a time, the block runs at
-about the rate of one engine.
+3,187 MB/s the source serves the engines round robin, each the same number of
+beats in a turn, at most 128 (2 KB). Turns of unequal length fill one buffer
+while another runs dry, and the rate falls below that. With whole 128 KB
+blocks sent one engine at a time, the block runs at about the rate of one
+engine.
 
 **ENGINE_CTRL changes.** An engine samples ENGINE_CTRL when it takes a block's
 first line from its staging buffer, which may be long after ``raw_*`` accepted
@@ -107,7 +109,10 @@ The block's last beat holds one or two sequences and ends with the block's end
 record; it has ``seq_tlast``. A beat holds sequences of one block of one engine,
 named by ``seq_tid``. The packing depends only on the block's sequence count,
 never on timing. Beats of different engines interleave, and the order between
-engines is free. Each engine's beats keep their order.
+engines is free. Each engine's beats keep their order. A block sent alone, with
+``seq_tready`` at 1, has its end record on ``seq_*`` within 4,200 ``clk``
+cycles of its last beat on ``raw_*``, the first block after a core reset
+included.
 
 Repeat offsets
 --------------
@@ -141,7 +146,8 @@ for integration and for the hardened engine's own checks.
 port             dir   width meaning
 ================ ===== ===== =============================================
 ``clk``          in    1     core clock
-``srst_n``       in    1     synchronous reset from the top, active low
+``srst_n``       in    1     synchronous reset from the top, active low,
+                             at least 2 cycles (the top gives at least 4)
 ``in_valid``     in    1     line transfer
 ``in_ready``     out   1     room for lines
 ``in_data``      in    128   line bytes, byte 0 in bits 7:0
@@ -154,7 +160,10 @@ port             dir   width meaning
 ``out_data``     out   64    one sequence
 ``out_last``     out   1     the sequence is the block's end record
 ``ctrl_word``    in    32    ENGINE_CTRL, full word, reserved bits included
-``stat_busy``    out   1     a block is in the engine
+``stat_busy``    out   1     a block is in the engine: 1 from the second
+                             cycle after its first ``in_valid`` through
+                             the first cycle after its end record's
+                             ``out_valid``
 ``scan_en``      in    1     shift enable and clock-gate test enable
 ``scan_in``      in    4     scan chain inputs
 ``scan_out``     out   4     scan chain outputs
@@ -173,6 +182,11 @@ follow one rule in place of the usual valid-and-ready:
 The engine's input queue and the top's per-engine sequence queues are sized
 for this.
 
+A line that the top sends in the first cycle of ``srst_n`` low is dropped,
+since its block is cut by the reset. The top sends none in the later cycles
+of the reset, nor after it before the engine raises ``in_ready`` once its hash
+table is cleared.
+
 The top loads the ``ctrl_word`` of all four engines in the same ``clk`` cycle,
 two cycles after the core decodes an ENGINE_CTRL write and in the cycle in
 which its acknowledge rises toward the APB side, so the new value is at the
@@ -183,8 +197,10 @@ Registers
 =========
 
 The registers are in the ``clk`` domain and reached through the APB3 slave.
-``apb_paddr[1:0]`` is ignored. Every access ends with ``apb_pready`` after a few
-wait states (the handshake crosses into ``clk`` and back).
+``apb_paddr[1:0]`` is ignored. Every access ends with ``apb_pready`` after at
+most 13 wait states, since the handshake crosses into ``clk`` and back: at
+most 4 in normal use, 5 for the first access after ``apb_presetn`` rises, and
+up to 13 where a core reset meets the access.
 
 ========= ================== ===== =========== ===========================================
 address   name               type  reset       content
@@ -262,7 +278,9 @@ rises is served normally.
 
 An APB access while the core domain is in reset ends with ``apb_pslverr = 1``
 and ``apb_prdata = 0`` and has no effect. An access that a core reset
-overlaps ends in one of two ways, and which one is free: it ends with
-``apb_pslverr = 1`` and no effect, or it is carried out once after the core
-leaves reset (a read then returns the reset value of its register). It never
-returns data of a half-done access.
+overlaps ends after at most 13 wait states, however long the reset, in one of
+three ways, and which one is free: it is done before the reset reaches the
+core (a write is then undone by the reset), it ends with ``apb_pslverr = 1``
+and no effect, or it is carried out once after the core leaves reset (a read
+then returns the reset value of its register). It never returns data of a
+half-done access.

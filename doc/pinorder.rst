@@ -43,7 +43,7 @@ centred on the middle of the south edge of ``lzms_top``. Place ``i`` lies at
 
    x = x_mid + (i - 150.5) um,
 
-where ``x_mid`` is the middle of the edge (349.407 um from the die's west edge
+where ``x_mid`` is the middle of the edge (345.492 um from the die's west edge
 in the present floorplan). The raw stream takes the west half and the sequence
 stream the east half. Each stream has its handshake and side bands first,
 then byte lanes 0 to 15, and each lane has its keep bit ahead of its eight
