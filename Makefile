@@ -85,15 +85,15 @@ power-sources: $(TOP)/results/6_final.def $(ENGINE)/results/6_final.def
 SIGNOFF_FLAGS ?=
 SIGNOFF_VERDICTS := $(BUILD_DIR)/signoff/verdicts
 
-# A top's run (about 36 GB in its DRC) first takes a lock that every make
-# call of the project shares, the grades' too, so that two tops never run at
-# once, however many make calls are started side by side.
-SIGNOFF_LOCK ?= $(abspath $(BUILD_DIR))/signoff/top-run.lock
+# Every sign-off run first takes a lock that every make call of the project
+# shares, the grades' too, so that only one runs at a time on the machine: a
+# top's DRC took the machine's 47 GB to its limit beside an engine's run.
+SIGNOFF_LOCK ?= $(abspath $(BUILD_DIR))/signoff/run.lock
 
 # $(1) level
 define signoff_level
 	@mkdir -p $(SIGNOFF_VERDICTS) $(dir $(SIGNOFF_LOCK))
-	$(if $(filter lzms_top%,$(1)),flock $(SIGNOFF_LOCK)) $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_VERDICTS)/$(1).log 2>&1; \
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_VERDICTS)/$(1).log 2>&1; \
 	  echo "$$?" > $(SIGNOFF_VERDICTS)/$(1).status; tail -3 $(SIGNOFF_VERDICTS)/$(1).log
 endef
 
