@@ -120,6 +120,25 @@ engines' chains; chain 7 holds the APB domain's flops and is timed on
 engines' five new flops lengthen the top's chains that pass through each
 engine's chain 2 (Rajkot-LZMS revision plan, New registers).
 
+The switching of ``scan_en`` and ``scan_mode`` is timed in no mode, since
+the constraints hold both at 0 in ``func`` and at 1 in ``shift``. The test
+program sets ``scan_mode`` before a test and holds it throughout. It changes
+``scan_en`` only where the enable's tree has time to settle: at its pin,
+``scan_en`` must be stable the settle time before the next edge of a clock
+and the hold time after an edge. Flat timing measures both on the routed
+layout, at SS with the OCV derates, over the 25,313 scan flops and clock
+gates of ``clk`` and the 90 of ``apb_pclk`` (run P17):
+
+============ ================ ============= =====================
+layout       settle, ``clk``  hold, ``clk`` settle, ``apb_pclk``
+============ ================ ============= =====================
+base         1.76 ns          0.30 ns       1.07 ns
+``g1000``    1.39 ns          0.29 ns       1.27 ns
+============ ================ ============= =====================
+
+With both shift clocks in phase at 100 MHz, changing ``scan_en`` at their
+falling edge leaves 5 ns on either side, which covers every figure.
+
 Software
 ========
 

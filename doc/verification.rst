@@ -208,7 +208,11 @@ reset of ``end_known``                 engine stuck at 0 Every entry of the bloc
                                                          block enters an empty engine, before
                                                          its first line takes an end-record
                                                          credit. The interface leaves the
-                                                         timing of STATUS bits 7:4 free.
+                                                         timing of STATUS bits 7:4 free, so
+                                                         no test at the ports sees it. The
+                                                         engine boundary's own timing of
+                                                         ``stat_busy`` (interface, Engine
+                                                         boundary) is checked by no test.
 ``ctrl_loaded``                        top    inverted   The engines' copies of ENGINE_CTRL
                                                          change a cycle after the core raises
                                                          its acknowledge instead of with it.
