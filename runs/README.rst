@@ -91,30 +91,63 @@ P16      2355862    top,         sign-off      0 (+74.0)  0        +14.7    --  
 P16      2355862    top,         sign-off      0 (+74.0)  0        +14.7    --        16,858   3,009
                     ``g1000``    (release)                                            M4.W.3
                     ``blockrep``
+P17      6a55a9a    lzms_engine  sign-off      0 (+158.0) 0        +11.3    --        0        4,095
+                                 (release)
+P17      6a55a9a    lzms_top     sign-off      0 (+173.7) 0        +15.6    --        16,909   3,001
+                                 (release)                                            M4.W.3
+P17      6a55a9a    engine,      sign-off      0 (+89.0)  0        +11.3    --        0        4,098
+                    ``margin``   (release)
+P17      6a55a9a    engine,      sign-off      0 (+158.0) 0        +11.3    --        0        4,097
+                    ``blockrep`` (release)
+P17      6a55a9a    top,         sign-off      0 (+173.7) 0        +15.6    --        16,909   3,001
+                    ``margin``   (release)                                            M4.W.3
+P17      6a55a9a    engine,      sign-off      0 (+62.5)  0        +15.1    --        0        4,142
+                    ``g1000``    (release)
+P17      6a55a9a    top,         flat timing   0 (+34.9)  0        +11.2    --        0        --
+                    ``g1000``    (first build)
+P17      7c5ea45    top,         sign-off      0 (+103.1) 0        +9.9     --        16,848   2,902
+                    ``g1000``    (release)                                            M4.W.3
+P17      6a55a9a    engine,      sign-off      0 (+36.2)  0        +15.1    --        0        4,145
+                    ``g1000``    (release)
+                    ``margin``
+P17      6a55a9a    engine,      sign-off      0 (+62.5)  0        +11.9    --        0        4,144
+                    ``g1000``    (release)
+                    ``blockrep``
+P17      6a55a9a    top,         sign-off      0 (+173.7) 0        +15.6    --        16,909   3,001
+                    ``blockrep`` (release)                                            M4.W.3
+P17      7c5ea45    top,         sign-off      0 (+103.1) 0        +9.9     --        16,848   2,902
+                    ``g1000``    (release)                                            M4.W.3
+                    ``margin``
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
 12,000 for the top's own logic (the specification's limits are ceilings of
 twice those, DR13). P1 counts from its record, P2 and P3 from the engine's
-sign-off runs, P4, P5, P7 and P9 from both levels' sign-off runs (the base), P14 from the
-grade's; ``--`` is a count
-that no run recorded.
+sign-off runs, P4, P5, P7, P9 and P17 from both levels' sign-off runs (the
+base), P14 and P17 g1000 from the grade's; ``--`` is a count that no run
+recorded.
 
-======== ============ ============
-run      lzms_engine  lzms_top
-======== ============ ============
-P1       19,755       11,899
-P2       20,076       --
-P3       20,064       --
-P4       20,064       11,762
-P5       20,064       11,762
-P7       20,064       11,753
-P9       20,064       11,753
-P14      20,255       11,801
-======== ============ ============
+========== ============ ============
+run        lzms_engine  lzms_top
+========== ============ ============
+P1         19,755       11,899
+P2         20,076       --
+P3         20,064       --
+P4         20,064       11,762
+P5         20,064       11,762
+P7         20,064       11,753
+P9         20,064       11,753
+P14        20,255       11,801
+P17        20,064       11,731
+P17 g1000  20,255       11,834
+========== ============ ============
 
 Records:
 
+* ``p17_top_repair_release.rst``: release 1.3, the release run of the APB
+  slave's repair, which laid every top out again: the sign-off runs of every
+  level, the grade's top closed again on the new layout, the scan enable's
+  settle time, and the release comparison of the engines.
 * ``p16_g1000_revisions_release.rst``: release 1.2, the release run of both
   revisions on the grade ``g1000`` from a clean checkout, with the ECO's
   repair target (attempt 1 of the closure), the ECO pictures at the grade,

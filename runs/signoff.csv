@@ -92,51 +92,51 @@ lzms_engine-margin,wire_length_um,278086
 lzms_top,bench_burst_mbps,1098
 lzms_top,bench_cycles,27676
 lzms_top,bench_incompressible_mbps,3201.8
-lzms_top,cell_area_um2,2887.36
+lzms_top,cell_area_um2,3001.18
 lzms_top,core_area_um2,78670.6
 lzms_top,die_area_um2,238729
 lzms_top,excepted_endpoints,304
 lzms_top,exceptions,10
-lzms_top,hold_slack_ns,0.010851
+lzms_top,hold_slack_ns,0.015647
 lzms_top,max_delays_ns,1.176
 lzms_top,period_ns,1.176
-lzms_top,power_mw,428.259
-lzms_top,setup_slack_ns,0.114862
-lzms_top,synth_cells,11753
-lzms_top,timed_endpoints,17117
-lzms_top,wire_length_um,367226
+lzms_top,power_mw,428.337
+lzms_top,setup_slack_ns,0.173726
+lzms_top,synth_cells,11731
+lzms_top,timed_endpoints,17121
+lzms_top,wire_length_um,380311
 lzms_top-blockrep,bench_burst_mbps,1098
 lzms_top-blockrep,bench_cycles,27676
 lzms_top-blockrep,bench_incompressible_mbps,3201.8
-lzms_top-blockrep,cell_area_um2,2887.36
+lzms_top-blockrep,cell_area_um2,3001.18
 lzms_top-blockrep,core_area_um2,78670.6
 lzms_top-blockrep,die_area_um2,238729
 lzms_top-blockrep,excepted_endpoints,304
 lzms_top-blockrep,exceptions,10
-lzms_top-blockrep,hold_slack_ns,0.010851
+lzms_top-blockrep,hold_slack_ns,0.015647
 lzms_top-blockrep,max_delays_ns,1.176
 lzms_top-blockrep,period_ns,1.176
-lzms_top-blockrep,power_mw,428.265
-lzms_top-blockrep,setup_slack_ns,0.114862
-lzms_top-blockrep,synth_cells,11753
-lzms_top-blockrep,timed_endpoints,17125
-lzms_top-blockrep,wire_length_um,367226
+lzms_top-blockrep,power_mw,428.343
+lzms_top-blockrep,setup_slack_ns,0.173726
+lzms_top-blockrep,synth_cells,11731
+lzms_top-blockrep,timed_endpoints,17129
+lzms_top-blockrep,wire_length_um,380311
 lzms_top-g1000,bench_burst_mbps,1291.3
 lzms_top-g1000,bench_cycles,27896
 lzms_top-g1000,bench_incompressible_mbps,3765.3
-lzms_top-g1000,cell_area_um2,3008.95
+lzms_top-g1000,cell_area_um2,2901.8
 lzms_top-g1000,core_area_um2,78670.6
 lzms_top-g1000,die_area_um2,238729
 lzms_top-g1000,excepted_endpoints,304
 lzms_top-g1000,exceptions,10
-lzms_top-g1000,hold_slack_ns,0.014692
+lzms_top-g1000,hold_slack_ns,0.009913
 lzms_top-g1000,max_delays_ns,1
 lzms_top-g1000,period_ns,1
-lzms_top-g1000,power_mw,504.433
-lzms_top-g1000,setup_slack_ns,0.074035
-lzms_top-g1000,synth_cells,11801
-lzms_top-g1000,timed_endpoints,17117
-lzms_top-g1000,wire_length_um,386652
+lzms_top-g1000,power_mw,504.266
+lzms_top-g1000,setup_slack_ns,0.103055
+lzms_top-g1000,synth_cells,11834
+lzms_top-g1000,timed_endpoints,17121
+lzms_top-g1000,wire_length_um,367302
 lzms_top-g1000-blockrep,bench_burst_mbps,1291.3
 lzms_top-g1000-blockrep,bench_cycles,27896
 lzms_top-g1000-blockrep,bench_incompressible_mbps,3765.3
@@ -156,32 +156,32 @@ lzms_top-g1000-blockrep,wire_length_um,386652
 lzms_top-g1000-margin,bench_burst_mbps,1291.3
 lzms_top-g1000-margin,bench_cycles,27896
 lzms_top-g1000-margin,bench_incompressible_mbps,3765.3
-lzms_top-g1000-margin,cell_area_um2,3008.95
+lzms_top-g1000-margin,cell_area_um2,2901.8
 lzms_top-g1000-margin,core_area_um2,78670.6
 lzms_top-g1000-margin,die_area_um2,238729
 lzms_top-g1000-margin,excepted_endpoints,304
 lzms_top-g1000-margin,exceptions,10
-lzms_top-g1000-margin,hold_slack_ns,0.014692
+lzms_top-g1000-margin,hold_slack_ns,0.009913
 lzms_top-g1000-margin,max_delays_ns,1
 lzms_top-g1000-margin,period_ns,1
-lzms_top-g1000-margin,power_mw,504.446
-lzms_top-g1000-margin,setup_slack_ns,0.074035
-lzms_top-g1000-margin,synth_cells,11801
-lzms_top-g1000-margin,timed_endpoints,17117
-lzms_top-g1000-margin,wire_length_um,386652
+lzms_top-g1000-margin,power_mw,504.279
+lzms_top-g1000-margin,setup_slack_ns,0.103055
+lzms_top-g1000-margin,synth_cells,11834
+lzms_top-g1000-margin,timed_endpoints,17121
+lzms_top-g1000-margin,wire_length_um,367302
 lzms_top-margin,bench_burst_mbps,1098
 lzms_top-margin,bench_cycles,27676
 lzms_top-margin,bench_incompressible_mbps,3201.8
-lzms_top-margin,cell_area_um2,2887.36
+lzms_top-margin,cell_area_um2,3001.18
 lzms_top-margin,core_area_um2,78670.6
 lzms_top-margin,die_area_um2,238729
 lzms_top-margin,excepted_endpoints,304
 lzms_top-margin,exceptions,10
-lzms_top-margin,hold_slack_ns,0.010851
+lzms_top-margin,hold_slack_ns,0.015647
 lzms_top-margin,max_delays_ns,1.176
 lzms_top-margin,period_ns,1.176
-lzms_top-margin,power_mw,428.273
-lzms_top-margin,setup_slack_ns,0.114862
-lzms_top-margin,synth_cells,11753
-lzms_top-margin,timed_endpoints,17117
-lzms_top-margin,wire_length_um,367226
+lzms_top-margin,power_mw,428.352
+lzms_top-margin,setup_slack_ns,0.173726
+lzms_top-margin,synth_cells,11731
+lzms_top-margin,timed_endpoints,17121
+lzms_top-margin,wire_length_um,380311
