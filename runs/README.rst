@@ -118,6 +118,12 @@ P17      6a55a9a    top,         sign-off      0 (+173.7) 0        +15.6    --  
 P17      7c5ea45    top,         sign-off      0 (+103.1) 0        +9.9     --        16,848   2,902
                     ``g1000``    (release)                                            M4.W.3
                     ``margin``
+P18      8702c57    engine,      sign-off      0 (+62.5)  0        +11.9    --        0        4,144
+                    ``g1000``    (make)
+                    ``blockrep``
+P18      8702c57    top,         sign-off      0 (+103.1) 0        +9.9     --        16,848   2,902
+                    ``g1000``    (make)                                               M4.W.3
+                    ``blockrep``
 ======== ========== ============ ============= ========== ======== ======== ========= ======== =========
 
 Cells at synthesis, against the estimates of 26,000 for the engine and
@@ -148,6 +154,9 @@ Records:
   slave's repair, which laid every top out again: the sign-off runs of every
   level, the grade's top closed again on the new layout, the scan enable's
   settle time, and the release comparison of the engines.
+* ``p18_g1000_blockrep_top.rst``: the grade's ``blockrep`` on release 1.3's
+  top, the one level that P17 left out, signed off with its own checks, and
+  the base's ``tool:`` rows tried again.
 * ``p16_g1000_revisions_release.rst``: release 1.2, the release run of both
   revisions on the grade ``g1000`` from a clean checkout, with the ECO's
   repair target (attempt 1 of the closure), the ECO pictures at the grade,

@@ -215,6 +215,7 @@ Open
 
 * ``lzms_top-g1000-blockrep`` was not run on the new top, nor its own checks:
   the queue was stopped before it, to end the session between runs.
+  Run P18 ran both since (``p18_g1000_blockrep_top.rst``).
 * Every top stays not signed off on its ``tool:`` rows, as before.
 * No test checks ``stat_busy``'s timing at the engine boundary, which the
   interface now gives; the top's surviving mutant 18 changes it.

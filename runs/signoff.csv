@@ -140,19 +140,19 @@ lzms_top-g1000,wire_length_um,367302
 lzms_top-g1000-blockrep,bench_burst_mbps,1291.3
 lzms_top-g1000-blockrep,bench_cycles,27896
 lzms_top-g1000-blockrep,bench_incompressible_mbps,3765.3
-lzms_top-g1000-blockrep,cell_area_um2,3008.95
+lzms_top-g1000-blockrep,cell_area_um2,2901.8
 lzms_top-g1000-blockrep,core_area_um2,78670.6
 lzms_top-g1000-blockrep,die_area_um2,238729
 lzms_top-g1000-blockrep,excepted_endpoints,304
 lzms_top-g1000-blockrep,exceptions,10
-lzms_top-g1000-blockrep,hold_slack_ns,0.014692
+lzms_top-g1000-blockrep,hold_slack_ns,0.009913
 lzms_top-g1000-blockrep,max_delays_ns,1
 lzms_top-g1000-blockrep,period_ns,1
-lzms_top-g1000-blockrep,power_mw,504.441
-lzms_top-g1000-blockrep,setup_slack_ns,0.074035
-lzms_top-g1000-blockrep,synth_cells,11801
-lzms_top-g1000-blockrep,timed_endpoints,17125
-lzms_top-g1000-blockrep,wire_length_um,386652
+lzms_top-g1000-blockrep,power_mw,504.274
+lzms_top-g1000-blockrep,setup_slack_ns,0.103055
+lzms_top-g1000-blockrep,synth_cells,11834
+lzms_top-g1000-blockrep,timed_endpoints,17129
+lzms_top-g1000-blockrep,wire_length_um,367302
 lzms_top-g1000-margin,bench_burst_mbps,1291.3
 lzms_top-g1000-margin,bench_cycles,27896
 lzms_top-g1000-margin,bench_incompressible_mbps,3765.3

@@ -179,36 +179,36 @@ grade g1000). The grade's own ECO settings are a setup repair target 10 ps
 above the flow's margin, with up to 60 SLVT swaps (review finding E1). The
 engines' figures come from the release run P17 on a clean checkout of
 `6a55a9a` and equal those of release 1.2's run P16. The tops' figures come
-from P17 for `margin`; `blockrep`'s top has not been signed off on release
-1.3's top yet, so its top rows give release 1.2's figures from P16 on
-release 1.2's top (`2355862`, `runs/p16_g1000_revisions_release.rst`). Where
-the two revisions share a figure it is given once.
+from P17 for `margin` and from run P18 for `blockrep` (a clean checkout of
+`8702c57`, whose grade top gave P17's figures;
+`runs/p18_g1000_blockrep_top.rst`).
+Where the two revisions share a figure it is given once.
 
 | target | limit | `margin` | `blockrep` | run, commit |
 |---|---|---|---|---|
 | throughput, incompressible input, four engines, bench at 1.0 ns | at least 3,750 MB/s | 3,765.3 MB/s | 3,765.3 MB/s | P17 sign-off, `6a55a9a` |
 | ECO at the engine: cells added, removed, resized, moved | at most 150 added and 300 moved | 34, 3, 9, 0 | 13, 1, 0, 0 | P17 sign-off (`goals`), P16 ECO report |
-| ECO at the top | at most 150 added and 300 moved | none: the grade's routed top, byte for byte | the same (P16, release 1.2's top) | P17 `g1000-frozen-top-margin`, `6a55a9a` |
-| equivalence with the revised RTL | EQUIVALENT | routed against synthesized netlist and the top against the revision's RTL EQUIVALENT; sign-off `equiv` and `rtl` passed at both levels | the same at the engine and for the top's netlist (P17); sign-off at the top in P16 | P17 build and sign-off, `6a55a9a` |
+| ECO at the top | at most 150 added and 300 moved | none: the grade's routed top, byte for byte | the same | P17 `g1000-frozen-top-margin`, P18 `g1000-frozen-top-blockrep` |
+| equivalence with the revised RTL | EQUIVALENT | routed against synthesized netlist and the top against the revision's RTL EQUIVALENT; sign-off `equiv` and `rtl` passed at both levels | the same | P17 build and sign-off, `6a55a9a`; P18 sign-off (`blockrep`) |
 | engine setup slack, SS, 5% OCV, 1.000 ns | at least 0 | +36.2 ps, `u_selector.window_score[7]` to `u_selector.commit[6]` | +62.5 ps, `u_issue.address_way1[0]` to `u_issue.read_candidate_near[1]` | P17 sign-off, `6a55a9a` |
 | engine hold slack, every corner | at least 0 | +15.1 ps (FF), `u_selector.mode[0]` to `u_extender.position[6]` (scan input) | +11.9 ps (FF), port `ctrl_word[2]` to `ctrl_word_q[2]` | P17 sign-off, `6a55a9a` |
-| top setup slack at SS (engines by their views) | at least 0 | +103.1 ps, port `seq_tready` to `u_collector.output_engine[0]` | +74.0 ps on release 1.2's top (P16) | P17 sign-off, `6a55a9a` |
-| top hold slack, every corner | at least 0 | +9.9 ps (FF), `u_registers.u_ctrl_word1.q[17]` to `u_staging.u_low_word1.q[4]` (scan input) | +14.7 ps (FF) on release 1.2's top (P16) | P17 sign-off, `6a55a9a` |
-| registers on the port paths | within 50 ps (5%) of their mean | engine 8.7 ps, top 40.6 ps | engine 8.7 ps, top 36.4 ps (P16) | P17 sign-off, `6a55a9a` |
-| flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +25.2 ps (`func` SS), `u_engine2/u_selector.window_score[7]` to `u_engine2/u_selector.commit[6]`; hold +10.8 ps (`func` FF), `u_registers.u_ctrl_word1.q[17]` to `u_staging.u_low_word1.q[4]` (scan input) | setup +51.3 ps, hold +15.1 ps on release 1.2's top (P16) | P17 flat timing, `6a55a9a` |
-| register skew across the engine boundaries, no derates | at most 51 ps either way | -41.1 to +21.3 ps into the engines, -38.8 to +34.6 ps out of them | -43.2 to +34.1 ps in, -40.7 to +22.0 ps out on release 1.2's top (P16) | P17 flat timing, `6a55a9a` |
+| top setup slack at SS (engines by their views) | at least 0 | +103.1 ps, port `seq_tready` to `u_collector.output_engine[0]` | the same | P17 sign-off, P18 sign-off (`blockrep`) |
+| top hold slack, every corner | at least 0 | +9.9 ps (FF), `u_registers.u_ctrl_word1.q[17]` to `u_staging.u_low_word1.q[4]` (scan input) | the same | P17 sign-off, P18 sign-off (`blockrep`) |
+| registers on the port paths | within 50 ps (5%) of their mean | engine 8.7 ps, top 40.6 ps | the same | P17 sign-off, P18 sign-off (`blockrep`) |
+| flat setup / hold, `func` and `shift`, SS and FF | at least 0 | setup +25.2 ps (`func` SS), `u_engine2/u_selector.window_score[7]` to `u_engine2/u_selector.commit[6]`; hold +10.8 ps (`func` FF), `u_registers.u_ctrl_word1.q[17]` to `u_staging.u_low_word1.q[4]` (scan input) | setup +58.0 ps (`func` SS), `u_engine2/u_issue.address_way1[0]` to `u_engine2/u_issue.read_candidate_near[1]`; hold as for `margin` | P17 flat timing (`margin`), P18 flat timing (`blockrep`) |
+| register skew across the engine boundaries, no derates | at most 51 ps either way | -41.1 to +21.3 ps into the engines, -38.8 to +34.6 ps out of them | -41.0 to +21.3 ps in, -38.9 to +33.4 ps out | P17 flat timing (`margin`), P18 flat timing (`blockrep`) |
 | engine static IR drop per rail | 0.6% | VDD 0.454%, VSS 0.512% | VDD 0.454%, VSS 0.512% | P17 sign-off, `6a55a9a` |
-| top static IR drop per rail | 1.4% | VDD 0.886%, VSS 0.875% | VDD 0.887%, VSS 0.875% (P16) | P17 sign-off, `6a55a9a` |
-| engine and top IR together | at most 2% | VDD 1.341%, VSS 1.386% | VDD 1.341%, VSS 1.387% (P16) | P17 check-targets, `6a55a9a` |
-| power, workload at 1.0 GHz | recorded | engine 115.3 mW, top 504.3 mW (TT) | engine 115.3 mW, top 504.4 mW (TT, P16) | P17 sign-off, `6a55a9a` |
-| SLVT share of cells | at most 35% | engine 2.9%, top 4.8% | engine 2.8%, top 3.1% (P16) | P17 check-targets, `6a55a9a` |
-| engine utilization in release 1.0's outline | 46% within 0.5 points | 46.29% routed, cell area 4,145.0 um2 | 46.28% routed, cell area 4,144.1 um2 | P17 check-targets (`margin`), P16 (`blockrep`) |
-| pins, outline, clock tree | frozen (`keep`) | `frozen` passed at the engine; the top's `frozen` is a `tool:` row, and `g1000-frozen-top-margin` and `g1000-pins` passed | `frozen` passed at the engine (its five new flops in the except list); the top's as for `margin` in P16 | P17 sign-off and own checks, `6a55a9a` |
-| scan chains, flat shift | every chain shifts | 8 chains, 25,151 flops (engine chains 1,344, 1,343, 1,344, 1,343) | 8 chains, 25,170 flops on release 1.2's top (P16; engine chains 1,344, 1,347, 1,345, 1,343) | P17 `scan-shift`, `6a55a9a` |
+| top static IR drop per rail | 1.4% | VDD 0.886%, VSS 0.875% | the same | P17 sign-off, P18 sign-off (`blockrep`) |
+| engine and top IR together | at most 2% | VDD 1.341%, VSS 1.386% | the same | P17 check-targets, P18 check-targets (`blockrep`) |
+| power, workload at 1.0 GHz | recorded | engine 115.3 mW, top 504.3 mW (TT) | the same | P17 sign-off, P18 sign-off (`blockrep`) |
+| SLVT share of cells | at most 35% | engine 2.9%, top 4.8% | engine 2.8%, top 4.8% | P17 check-targets, P18 check-targets (`blockrep`) |
+| engine utilization in release 1.0's outline | 46% within 0.5 points | 46.29% routed, cell area 4,145.0 um2 | 46.28% routed, cell area 4,144.1 um2 | P17 check-targets (`margin`), P18 check-targets (`blockrep`) |
+| pins, outline, clock tree | frozen (`keep`) | `frozen` passed at the engine; the top's `frozen` is a `tool:` row, and `g1000-frozen-top-margin` and `g1000-pins` passed | `frozen` passed at the engine (its five new flops in the except list); the top's as for `margin`, with `g1000-frozen-top-blockrep` and `g1000-pins` | P17 sign-off and own checks, P18 (`blockrep`) |
+| scan chains, flat shift | every chain shifts | 8 chains, 25,151 flops (engine chains 1,344, 1,343, 1,344, 1,343) | 8 chains, 25,171 flops (engine chains 1,344, 1,347, 1,345, 1,343) | P17 `scan-shift`, P18 `scan-shift` (`blockrep`) |
 | coverage, all runs | 90% of lines and branches | engine 99.8% / 99.7%, top 99.9% / 99.8% | the same | P17 sign-off, `6a55a9a` |
 | mutants caught | sign-off's floor | engine 27 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | the same | P17 sign-off, `6a55a9a` |
 | routing | no router violations | engine 0 after the ECO, top 0 | engine 0, top 0 | P17 ECO and sign-off, `6a55a9a` |
-| top sign-off | PASS, or OPEN on the `tool:` rows | SIGNOFF OPEN: 28 passed; open `frozen` and `drc` (M4.W.3), both `tool:` rows | not run on release 1.3's top | P17, `6a55a9a` |
+| top sign-off | PASS, or OPEN on the `tool:` rows | SIGNOFF OPEN: 28 passed; open `frozen` and `drc` (M4.W.3), both `tool:` rows | the same (M4.W.3: 16,848 markers) | P17, P18 (`blockrep`) |
 
 ## Release 1.0
 
@@ -299,44 +299,44 @@ the grade's, and with them each revision's, which keeps its base's top. Every
 engine stays byte for byte release 1.0's and 1.1's (`make release-compare`).
 The figures of the tables above for the tops come from the release run P17,
 a clean checkout of `6a55a9a` for the layouts, with the checks' and the
-grade's settings of the later commits named in `runs/p17_top_repair_release.rst`.
+grade's settings of the later commits named in `runs/p17_top_repair_release.rst`,
+and from run P18 for the grade's `blockrep` top.
 
 Signed off (SIGNOFF PASS), each in P17 with the same figures as at its
 release: the engines `lzms_engine`, `lzms_engine-margin`,
 `lzms_engine-blockrep`, `lzms_engine-g1000`, `lzms_engine-g1000-margin` and
 `lzms_engine-g1000-blockrep`.
 
-Not signed off, and why: every top run in P17 ends SIGNOFF OPEN, open only on rows
+Not signed off, and why: every top run in P17 and P18 ends SIGNOFF OPEN, open only on rows
 of `signoff/pending` whose reason starts with `tool:`, that is, items that
 the sign-off command cannot judge on this design. Both kinds were tried again
-in P17 with the sign-off command at version 1.6d and failed as their rows
-say:
+in P17 and in P18 (at the grade's `blockrep` top, and by `--only` at the
+base's top and its `margin` top) with the sign-off command at version 1.6d,
+and failed as their rows say:
 
 * DRC rule M4.W.3 at every top: its markers lie on the supply pins of the
   SRAM macros within the engines, which the engine's run takes as black boxes
   and the top's run does not. `make drc-markers` (`drc-markers-REV`,
   `g1000-drc-markers`, `g1000-drc-markers-REV`) stands in; it placed every
   marker of each top's run on those pins: 16,909 at the base's top and at
-  each revision's, 16,848 at the grade's and at its `margin` revision's.
+  each revision's, 16,848 at the grade's and at both its revisions'.
 * `frozen` at each revision's top: the revision keeps its base's routed top,
   so the final layout equals `frozen.start`, and the command stops the check.
   `make frozen-top-REV` (`g1000-frozen-top-REV`) stands in: the revision's top
   DEF and netlist are byte for byte its base's.
 
-Five of the six tops went through sign-off again in P17 and ended so: `lzms_top`,
-`lzms_top-margin`, `lzms_top-blockrep`, `lzms_top-g1000` and
-`lzms_top-g1000-margin`. The sixth, `lzms_top-g1000-blockrep`, has not yet
-been run on release 1.3's top: its engine passed in P17, but its top's last
-sign-off run (P16) was on release 1.2's top, so release 1.3 does not yet
-cover it, and its rows in the table Revisions on `g1000` above still give
-release 1.2's figures.
+Every top went through sign-off again on release 1.3's layouts and ended
+so: `lzms_top`, `lzms_top-margin`, `lzms_top-blockrep`, `lzms_top-g1000` and
+`lzms_top-g1000-margin` in P17, and `lzms_top-g1000-blockrep` in run P18, a
+clean checkout of `8702c57` whose grade top gave P17's
+figures at every check (`runs/p18_g1000_blockrep_top.rst`).
 
-The project's own checks passed on every level whose top went through
-sign-off in P17, the five above: scan shift through all eight chains of the flat netlist, the four-state
-reset check, flat timing in `func` and `shift` at SS and FF with the register
-skew held to its bound, check-targets, the DRC markers' check, the frozen
-macros and top for each revision, the pins against release 1.0's for the
-grade, and the fault run of each.
+The project's own checks passed on every level: scan shift through all eight
+chains of the flat netlist, the four-state reset check, flat timing in `func`
+and `shift` at SS and FF with the register skew held to its bound,
+check-targets, the DRC markers' check, the frozen macros and top for each
+revision, the pins against release 1.0's for the grade, and the fault run of
+each; in P17, and in P18 for the grade's `blockrep`.
 
 The grade's top, laid out again, missed flat timing's skew bound at first:
 the buffer that clocks the top's capture registers of the engines' outputs
