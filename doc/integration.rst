@@ -95,7 +95,10 @@ synchronizes everything between them itself. Both enter on the north edge.
 ``rst_n`` may be asserted asynchronously but must stay low for at least five
 ``clk`` cycles with the clock running, because the block samples it with a
 two-stage synchronizer and spreads it through two more register stages
-(ASAP7's scan flops have no asynchronous reset). ``apb_presetn`` must be
+(ASAP7's scan flops have no asynchronous reset). Between two resets ``rst_n``
+must stay high for at least 130 ``clk`` cycles, or an APB access that both
+resets meet may take more than the 13 wait states that the interface
+(Registers, Resets) gives. ``apb_presetn`` must be
 deasserted synchronously to ``apb_pclk``.
 
 Each engine's registers are clocked 212 ps after its ``clk`` pin at SS (155 ps
@@ -157,17 +160,17 @@ Speed grade g1000
 =================
 
 The ``g1000`` grade is the base at a ``clk`` of 1.0 GHz (Rajkot-LZMS
-specification, Speed grade g1000). It has the base's outlines, pins, pin
-order, supply pins and feed points, so it drops into the same places of the
-accelerator's floorplan, and the base's function, registers and test
-access. ``make handoff-g1000`` writes its views in the same places under
+specification, Speed grade g1000). It has the base's outlines, pins, pin order,
+supply pins and feed points, so it drops into the same places of the
+accelerator's floorplan, and the base's function, registers and test access.
+``make handoff-g1000`` writes its views in the same places under
 ``build/g1000`` (``build/g1000/lzms_top/results/6_final.gds`` and so on). Its
 SDC is the base's with ``LZMS_CLK_PERIOD_PS`` set to 1000 in the environment:
 without it the constraints give 850 MHz. The APB crossing and ``rst_n`` are
 bounded to 1,000 ps, and ``rst_n`` must still stay low for at least five
-``clk`` cycles. Every pin of both levels lies where the base has it, which
-``make g1000-pins`` checks against the pin files taken from the base's routed
-layouts.
+``clk`` cycles and high for at least 130 between resets. Every pin of both
+levels lies where the base has it, which ``make g1000-pins`` checks against the
+pin files taken from the base's routed layouts.
 
 The grade's revisions (release 1.2) are written by ``make
 handoff-g1000-REV`` for ``REV`` ``margin`` or ``blockrep``, in the places of

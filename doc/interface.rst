@@ -200,7 +200,8 @@ The registers are in the ``clk`` domain and reached through the APB3 slave.
 ``apb_paddr[1:0]`` is ignored. Every access ends with ``apb_pready`` after at
 most 13 wait states, since the handshake crosses into ``clk`` and back: at
 most 4 in normal use, 5 for the first access after ``apb_presetn`` rises, and
-up to 13 where a core reset meets the access.
+up to 13 where a core reset meets the access, with ``rst_n`` high between core
+resets for as long as Resets requires.
 
 ========= ================== ===== =========== ===========================================
 address   name               type  reset       content
@@ -255,16 +256,17 @@ Resets
 repeat offsets, positions), the staging buffers and sequence queues with
 everything in them, the counters and ENGINE_CTRL. ``rst_n`` is asserted for at
 least 5 ``clk`` cycles with the clock running, because the reset reaches the
-units through four register stages and ``raw_tready`` falls only 5 cycles
-after ``rst_n`` falls. The core leaves reset about 4 cycles after ``rst_n``
-rises. ``raw_tready`` is 0 until then, and a beat
+units through four register stages and ``raw_tready`` falls only 5 cycles after
+``rst_n`` falls, and it stays high for at least 130 ``clk`` cycles between two
+resets, which the APB crossing needs (below). The core leaves reset about 4
+cycles after ``rst_n`` rises. ``raw_tready`` is 0 until then, and a beat
 offered in the first cycle after ``rst_n`` rises waits and is then taken. Each
 engine clears its hash table in 128 cycles before taking a line, so the first
-beats wait in staging meanwhile. Bytes of blocks cut by the reset are lost,
-and the source starts each engine again with a new frame (``raw_tuser``). The
-first block of each engine after reset is treated as a frame start anyway.
-Sequences of cut blocks that left before the reset are a prefix of what the
-blocks would have given.
+beats wait in staging meanwhile. Bytes of blocks cut by the reset are lost, and
+the source starts each engine again with a new frame (``raw_tuser``). The first
+block of each engine after reset is treated as a frame start anyway. Sequences
+of cut blocks that left before the reset are a prefix of what the blocks would
+have given.
 
 A core reset also returns ENGINE_CTRL to 0x00000001, which clears bits 1 and 2.
 Software that uses another value holds the source after the reset until it has
@@ -277,10 +279,16 @@ An access that starts in the first ``apb_pclk`` cycle after ``apb_presetn``
 rises is served normally.
 
 An APB access while the core domain is in reset ends with ``apb_pslverr = 1``
-and ``apb_prdata = 0`` and has no effect. An access that a core reset
-overlaps ends after at most 13 wait states, however long the reset, in one of
-three ways, and which one is free: it is done before the reset reaches the
-core (a write is then undone by the reset), it ends with ``apb_pslverr = 1``
-and no effect, or it is carried out once after the core leaves reset (a read
-then returns the reset value of its register). It never returns data of a
-half-done access.
+and ``apb_prdata = 0`` and has no effect. An access that a core reset overlaps
+ends after at most 13 wait states, however long the reset, in one of three
+ways, and which one is free: it is done before the reset reaches the core (a
+write is then undone by the reset), it ends with ``apb_pslverr = 1`` and no
+effect, or it is carried out once after the core leaves reset (a read then
+returns the reset value of its register). It never returns data of a half-done
+access. The bound of 13 holds with the high time above between resets: after a
+reset the crossing takes up to 14 ``clk`` cycles and 10 ``apb_pclk`` cycles (99
+``clk`` cycles at 850 MHz, 114 at 1 GHz, with every synchronizer taken as
+resolving a cycle late) to refuse a request that the reset left stale, settle
+the handshake and answer the access that waited behind it. A reset that comes
+sooner can meet that access again, which may then take more than 13 wait
+states, still ending in one of the three ways above.

@@ -52,7 +52,7 @@ x 229.824 um (44.9%).
 | top setup slack at SS (engines by their views) | at least 0 | +173.7 ps, port `seq_tready` to `u_collector.output_data[23]` | P17 sign-off, `6a55a9a` |
 | top hold slack, every corner | at least 0 | +15.6 ps (FF), `u_staging.u_low_word3.q[11]` to `u_staging.u_low_word3.q[20]` (scan input) | P17 sign-off, `6a55a9a` |
 | APB clock, 10 ns, 300 ps uncertainty | at least 0 | within the top's setup and hold figures above, which take every clock | P17 sign-off, `6a55a9a` |
-| APB access, core reset included | at most 13 wait states (interface, Registers) | 4 in normal use, 5 first after an APB reset, 13 where a core reset meets it (14,415 cases) | `make apb-crossing`, `dec8b83` |
+| APB access, core reset included | at most 13 wait states, with `rst_n` high for at least 130 `clk` cycles between core resets (interface, Registers and Resets) | 4 in normal use, 5 first after an APB reset, 13 where a core reset meets it (14,415 cases) | `make apb-crossing`, `dec8b83` |
 | flat setup / hold, `func`, SS and FF | at least 0 | setup +147.3 ps (SS), `u_engine0/u_selector.window_position[0]` to `u_engine0/u_selector.commit[15]`; hold +11.5 ps (FF), `u_engine0/u_sequences.g_entry[5].data[2]` to `u_engine0/u_sequences.g_entry[3].data[0]` (scan input); every net annotated | P17 flat timing, `6a55a9a` |
 | register skew across the engine boundaries, no derates | at most 60 ps either way | -51.3 to +19.8 ps into the engines, -50.0 to -4.3 ps out of them (SS and FF) | P17 flat timing, `6a55a9a` |
 | engine static IR drop per rail | 0.6% | VDD 0.415%, VSS 0.471% | P17 sign-off, `6a55a9a` |
